@@ -1,3 +1,5 @@
+SHELL := /bin/bash
+
 include flow/config.mk
 
 SETTINGS := flow/settings.tcl flow/config.mk
@@ -29,6 +31,11 @@ $(eval $(call stamp,scan,flow/scan.tcl $(SETTINGS)))
 $(eval $(call stamp,pdn,flow/pdn.tcl $(SETTINGS)))
 $(eval $(call stamp,slices,flow/slices.tcl $(SETTINGS)))
 $(eval $(call stamp,place,flow/place.tcl $(SETTINGS) $(SDC)))
+$(eval $(call stamp,cts,flow/cts.tcl $(SETTINGS) $(SDC)))
+$(eval $(call stamp,grt,flow/grt.tcl $(SETTINGS) $(SDC)))
+$(eval $(call stamp,route,flow/drt.tcl $(SETTINGS) $(SDC)))
+$(eval $(call stamp,finish,flow/finish.tcl $(SETTINGS) $(SDC)))
+$(eval $(call stamp,handoff,flow/handoff.tcl $(SETTINGS) $(SDC)))
 
 # SYNTHESIS
 # The parameter file changes only when SAD_COLUMNS does, so that synthesis reruns then.
@@ -82,9 +89,9 @@ cases:
 	python3 model/gen_cases.py
 
 bench:
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
-ci: model bench place check_floorplan early
+ci: model bench place check_floorplan port_check early
 
 # CLOCK TREE, ROUTING AND FINISHING
 .PHONY: cts grt route finish clock_check slice_check
@@ -94,7 +101,7 @@ grt:    $(FLOW_DIR)/grt/$(DESIGN).odb
 route:  $(FLOW_DIR)/route/$(DESIGN).odb
 finish: $(FLOW_DIR)/final/$(DESIGN).odb $(FLOW_DIR)/final/$(DESIGN).gds
 
-$(FLOW_DIR)/cts/$(DESIGN).odb: flow/cts.tcl $(SETTINGS) $(SDC) $(FLOW_DIR)/place/$(DESIGN).odb
+$(FLOW_DIR)/cts/$(DESIGN).odb: $(FLOW_DIR)/stamps/cts.sha $(FLOW_DIR)/place/$(DESIGN).odb
 	@mkdir -p $(@D)
 	$(OPENROAD_RUN) -log $(@D)/cts.log flow/cts.tcl
 
@@ -113,14 +120,68 @@ clock_check: $(or $(CHECK_DB),$(FLOW_DIR)/final/$(DESIGN).odb)
 slice_check: $(or $(CHECK_DB),$(FLOW_DIR)/final/$(DESIGN).odb) $(FLOW_DIR)/place/$(DESIGN).odb
 	CHECK_DB=$< $(OPENROAD_RUN) scripts/check_slices.tcl
 
-$(FLOW_DIR)/grt/$(DESIGN).odb: flow/grt.tcl $(SETTINGS) $(SDC) $(FLOW_DIR)/cts/$(DESIGN).odb
+$(FLOW_DIR)/grt/$(DESIGN).odb: $(FLOW_DIR)/stamps/grt.sha $(FLOW_DIR)/cts/$(DESIGN).odb
 	@mkdir -p $(@D)
 	$(OPENROAD_RUN) -log $(@D)/grt.log flow/grt.tcl
 
-$(FLOW_DIR)/route/$(DESIGN).odb: flow/drt.tcl $(SETTINGS) $(SDC) $(FLOW_DIR)/grt/$(DESIGN).odb
+$(FLOW_DIR)/route/$(DESIGN).odb: $(FLOW_DIR)/stamps/route.sha $(FLOW_DIR)/grt/$(DESIGN).odb
 	@mkdir -p $(@D)
 	$(OPENROAD_RUN) -log $(@D)/route.log flow/drt.tcl
 
-$(FLOW_DIR)/final/$(DESIGN).odb $(FLOW_DIR)/final/$(DESIGN).gds &: flow/finish.tcl $(SETTINGS) $(SDC) $(FLOW_DIR)/route/$(DESIGN).odb
+$(FLOW_DIR)/final/$(DESIGN).odb $(FLOW_DIR)/final/$(DESIGN).gds &: $(FLOW_DIR)/stamps/finish.sha $(FLOW_DIR)/route/$(DESIGN).odb
 	@mkdir -p $(@D)
 	$(OPENROAD_RUN) -log $(@D)/finish.log flow/finish.tcl
+
+# HAND-OFF VIEWS
+# One session for each corner, because a timing model written with several
+# corners loaded takes the slow delays into the fast view.
+.PHONY: handoff
+
+handoff: $(FLOW_DIR)/handoff/$(DESIGN)_fast.lib
+
+$(FLOW_DIR)/handoff/$(DESIGN)_fast.lib: $(FLOW_DIR)/stamps/handoff.sha $(FLOW_DIR)/final/$(DESIGN).odb
+	@mkdir -p $(@D)
+	HANDOFF_CORNER=slow $(OPENROAD_RUN) -log $(@D)/handoff_slow.log flow/handoff.tcl
+	HANDOFF_CORNER=fast $(OPENROAD_RUN) -log $(@D)/handoff_fast.log flow/handoff.tcl
+
+# PROJECT CHECKS
+# Each writes its log under build/checks and fails on a miss.
+LIBERTY_SLOW = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+               $(foreach size,512x64 256x48 64x64 256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
+
+.PHONY: port_check scan_shift reset_check utilization
+
+port_check: $(FLOW_DIR)/synth/$(DESIGN).v
+	python3 scripts/port_registers.py $< $(LIBERTY_SLOW)
+
+scan_shift: $(FLOW_DIR)/final/$(DESIGN).odb
+	bash scripts/scan_shift.sh $(FLOW_DIR)/final/$(DESIGN).v build/scan_shift
+
+reset_check:
+	bash scripts/reset_four_state.sh build/reset_four_state
+
+utilization: $(FLOW_DIR)/final/$(DESIGN).odb
+	CHECK_DB=$(FLOW_DIR)/place/$(DESIGN).odb $(OPENROAD_RUN) scripts/check_floorplan.tcl
+	CHECK_DB=$< $(OPENROAD_RUN) scripts/utilization.tcl
+
+# SIGN-OFF
+# The full run of the sign-off command in both modes, then the project's own
+# checks. Every step runs whatever the one before gave, and the target fails
+# at the end if any of them failed.
+.PHONY: signoff
+
+SIGNOFF_STEPS = port_check scan_shift reset_check clock_check slice_check utilization
+
+signoff: finish handoff
+	@mkdir -p build/checks
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) 2>&1 | tee build/checks/signoff.log; \
+	test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step > build/checks/$$step.log 2>&1; then \
+	    echo "PASS  $$step"; \
+	  else \
+	    echo "FAIL  $$step (build/checks/$$step.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status

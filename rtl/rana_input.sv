@@ -56,7 +56,7 @@ module rana_input (
   logic check_enable;  // applied set is visible on set_*
   logic draining;
   logic drained;
-  logic frame_last;    // last beat of the frame accepted this cycle
+  logic frame_last;    // last beat of the frame counted this cycle
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -131,8 +131,29 @@ module rana_input (
     end
   end
 
+  // INPUT REGISTER
+  // A beat is registered at the port and counted one cycle later, so the
+  // ready decision below works on the counts after that step.
+  logic        accept;
+  logic        taken;
+  logic [23:0] taken_data;
+
+  assign accept = cur_valid & cur_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taken <= 1'b0;
+    end else begin
+      taken <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    taken_data <= cur_data;
+  end
+
   // TILE POSITION
-  logic [6:0]  beat;        // next beat to accept
+  logic [6:0]  beat;        // next beat to count
   logic [6:0]  tile_col;
   logic [6:0]  tile_row;
   logic [1:0]  tile_slot;   // global tile number mod 4
@@ -140,39 +161,46 @@ module rana_input (
   logic [2:0]  slots_used;
   logic [1:0]  lumas_used;
   logic [3:0]  row_gap;
-  logic        accept;
   logic        tile_end;
   logic        row_end;
 
-  assign accept     = cur_valid & cur_ready;
   assign tile_end   = beat == 7'd127;
   assign row_end    = tile_end & (tile_col == width_last);
-  assign frame_last = accept & row_end & (tile_row == height_last);
+  assign frame_last = taken & row_end & (tile_row == height_last);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      beat      <= '0;
-      tile_col  <= '0;
-      tile_row  <= '0;
-      tile_slot <= '0;
-      pace_slab <= 14'd1;
-    end else if (frame_start) begin
-      beat      <= '0;
-      tile_col  <= '0;
-      tile_row  <= '0;
-      tile_slot <= '0;
-      pace_slab <= 14'd1;
-    end else if (accept) begin
-      beat <= beat + 7'd1;
+  logic [6:0]  beat_next;
+  logic [6:0]  tile_col_next;
+  logic [6:0]  tile_row_next;
+  logic [1:0]  tile_slot_next;
+  logic [13:0] pace_slab_next;
+  logic [2:0]  slots_used_next;
+  logic [1:0]  lumas_used_next;
+  logic [3:0]  row_gap_next;
+  logic        frame_open;   // still open after this cycle's step
+
+  always_comb begin
+    beat_next      = beat;
+    tile_col_next  = tile_col;
+    tile_row_next  = tile_row;
+    tile_slot_next = tile_slot;
+    pace_slab_next = pace_slab;
+    if (frame_start) begin
+      beat_next      = '0;
+      tile_col_next  = '0;
+      tile_row_next  = '0;
+      tile_slot_next = '0;
+      pace_slab_next = 14'd1;
+    end else if (taken) begin
+      beat_next = beat + 7'd1;
       if (tile_end) begin
-        tile_slot <= tile_slot + 2'd1;
+        tile_slot_next = tile_slot + 2'd1;
         if (row_end) begin
-          tile_col  <= '0;
-          tile_row  <= tile_row + 7'd1;
-          pace_slab <= pace_slab + 14'd2;
+          tile_col_next  = '0;
+          tile_row_next  = tile_row + 7'd1;
+          pace_slab_next = pace_slab + 14'd2;
         end else begin
-          tile_col  <= tile_col + 7'd1;
-          pace_slab <= pace_slab + 14'd1;
+          tile_col_next  = tile_col + 7'd1;
+          pace_slab_next = pace_slab + 14'd1;
         end
       end
     end
@@ -181,61 +209,88 @@ module rana_input (
   // A u_cur slot is taken at beat 0 and the luma buffer at beat 8, where the
   // first luma byte shifts in, which gives the search of tile t-2 eight more
   // cycles to let go of it.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      slots_used <= '0;
-      lumas_used <= '0;
-    end else if (frame_start) begin
-      slots_used <= '0;
-      lumas_used <= '0;
+  always_comb begin
+    if (frame_start) begin
+      slots_used_next = '0;
+      lumas_used_next = '0;
     end else begin
-      slots_used <= slots_used + 3'(accept & (beat == 7'd0)) - 3'(blend_tile_done);
-      lumas_used <= lumas_used + 2'(accept & (beat == 7'd8)) - 2'(luma_release);
+      slots_used_next = slots_used + 3'(taken & (beat == 7'd0)) - 3'(blend_tile_done);
+      lumas_used_next = lumas_used + 2'(taken & (beat == 7'd8)) - 2'(luma_release);
     end
+
+    if (taken & row_end) begin
+      row_gap_next = 4'd15;
+    end else if (row_gap != 4'd0) begin
+      row_gap_next = row_gap - 4'd1;
+    end else begin
+      row_gap_next = row_gap;
+    end
+
+    // The reference counts clear at frame start, so the stream opens a
+    // cycle later when they are valid.
+    frame_open = frame_active & ~frame_last;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      row_gap <= '0;
-    end else if (accept & row_end) begin
-      row_gap <= 4'd15;
-    end else if (row_gap != 4'd0) begin
-      row_gap <= row_gap - 4'd1;
+      beat       <= '0;
+      tile_col   <= '0;
+      tile_row   <= '0;
+      tile_slot  <= '0;
+      pace_slab  <= 14'd1;
+      slots_used <= '0;
+      lumas_used <= '0;
+      row_gap    <= '0;
+    end else begin
+      beat       <= beat_next;
+      tile_col   <= tile_col_next;
+      tile_row   <= tile_row_next;
+      tile_slot  <= tile_slot_next;
+      pace_slab  <= pace_slab_next;
+      slots_used <= slots_used_next;
+      lumas_used <= lumas_used_next;
+      row_gap    <= row_gap_next;
     end
   end
 
   // READY
-  // Two candidates are judged each cycle, the beat waiting now and the one
-  // after it, and the handshake picks one. Both use registered counts only.
+  // Two candidates are judged on the counts after this cycle's step, the
+  // beat waiting now and the one after it. A high ready is taken as a beat
+  // accepted now, which is safe because a beat once allowed stays allowed
+  // until it is accepted, so cur_valid never reaches this logic.
   logic signed [14:0] slab_lead;
   logic signed [7:0]  beat_lead;
+  logic               tile_end_next;
+  logic               row_end_next;
   logic               pace_here;
   logic               pace_after;
   logic               pace_next_tile;
   logic               ready_here;
   logic               ready_after;
 
-  assign slab_lead = $signed({1'b0, ref_slabs_done}) - $signed({1'b0, pace_slab});
-  assign beat_lead = $signed({1'b0, ref_beat}) - $signed({1'b0, beat});
+  assign slab_lead     = $signed({1'b0, ref_slabs_done}) - $signed({1'b0, pace_slab_next});
+  assign beat_lead     = $signed({1'b0, ref_beat}) - $signed({1'b0, beat_next});
+  assign tile_end_next = beat_next == 7'd127;
+  assign row_end_next  = tile_end_next & (tile_col_next == width_last);
 
   assign pace_here      = (slab_lead > 0) | ((slab_lead == 0) & (beat_lead > 0));
   assign pace_after     = (slab_lead > 0) | ((slab_lead == 0) & (beat_lead > 1));
   assign pace_next_tile = (slab_lead > 1) | ((slab_lead == 1) & (ref_beat != 7'd0));
 
-  assign ready_here = frame_active
+  assign ready_here = frame_open
                     & pace_here
-                    & ((beat != 7'd0) | (slots_used != 3'd4))
-                    & ((beat != 7'd8) | (lumas_used != 2'd2))
-                    & (row_gap <= 4'd1);
+                    & ((beat_next != 7'd0) | (slots_used_next != 3'd4))
+                    & ((beat_next != 7'd8) | (lumas_used_next != 2'd2))
+                    & (row_gap_next <= 4'd1);
 
-  assign ready_after = frame_active
-                     & (tile_end ? (~row_end & pace_next_tile & (slots_used != 3'd4))
-                                 : (pace_after & ((beat != 7'd7) | (lumas_used != 2'd2))));
+  assign ready_after = frame_open
+                     & (tile_end_next ? (~row_end_next & pace_next_tile & (slots_used_next != 3'd4))
+                                      : (pace_after & ((beat_next != 7'd7) | (lumas_used_next != 2'd2))));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cur_ready <= 1'b0;
-    end else if (accept) begin
+    end else if (cur_ready) begin
       cur_ready <= ready_after;
     end else begin
       cur_ready <= ready_here;
@@ -250,11 +305,11 @@ module rana_input (
   logic        word_last;
 
   always_ff @(posedge clk) begin
-    if (accept & ~beat[0]) begin
-      beat_low <= cur_data;
+    if (taken & ~beat[0]) begin
+      beat_low <= taken_data;
     end
-    if (accept & beat[0]) begin
-      word_data <= {cur_data, beat_low};
+    if (taken & beat[0]) begin
+      word_data <= {taken_data, beat_low};
     end
   end
 
@@ -264,8 +319,8 @@ module rana_input (
       word_addr  <= '0;
       word_last  <= 1'b0;
     end else begin
-      word_valid <= (accept & beat[0]) | (word_valid & phase);
-      if (accept & beat[0]) begin
+      word_valid <= (taken & beat[0]) | (word_valid & phase);
+      if (taken & beat[0]) begin
         word_addr <= {tile_slot, beat[6:1]};
         word_last <= tile_end;
       end
@@ -277,7 +332,7 @@ module rana_input (
   assign cur_wr_data = word_data;
 
   always_comb begin
-    assert (!(rst_n & accept & beat[0] & word_valid & phase)) else $error("u_cur word overrun");
+    assert (!(rst_n & taken & beat[0] & word_valid & phase)) else $error("u_cur word overrun");
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -308,8 +363,8 @@ module rana_input (
       decim_odd_row <= 1'b0;
       decim_buffer  <= 1'b0;
     end else begin
-      decim_valid <= accept;
-      if (accept) begin
+      decim_valid <= taken;
+      if (taken) begin
         decim_high    <= beat[0];
         decim_odd_row <= beat[3];
         decim_buffer  <= tile_slot[0];

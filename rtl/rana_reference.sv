@@ -42,19 +42,73 @@ module rana_reference (
   assign width_last  = set_width - 7'd1;
   assign height_last = set_height - 7'd1;
 
+  // INPUT REGISTER
+  // A beat is registered at the port and counted one cycle later, so the
+  // ready decision below works on the counts after that step.
+  logic        accept;
+  logic        taken;
+  logic [47:0] taken_data;
+
+  assign accept = ref_valid & ref_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taken <= 1'b0;
+    end else begin
+      taken <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    taken_data <= ref_data;
+  end
+
   // SLAB POSITION
   logic [6:0] slab_col;
   logic [6:0] slab_row;
   logic       slabs_in;
-  logic       accept;
   logic       slab_end;
   logic       row_end;
   logic       frame_end;
 
-  assign accept    = ref_valid & ref_ready;
   assign slab_end  = ref_beat == 7'd127;
   assign row_end   = slab_end & (slab_col == set_width);
   assign frame_end = row_end & (slab_row == height_last);
+
+  logic [6:0]  beat_next;
+  logic [13:0] slabs_done_next;
+  logic [6:0]  slab_col_next;
+  logic [6:0]  slab_row_next;
+  logic        slabs_in_next;
+
+  always_comb begin
+    beat_next       = ref_beat;
+    slabs_done_next = ref_slabs_done;
+    slab_col_next   = slab_col;
+    slab_row_next   = slab_row;
+    slabs_in_next   = slabs_in;
+    if (frame_start) begin
+      beat_next       = '0;
+      slabs_done_next = '0;
+      slab_col_next   = '0;
+      slab_row_next   = '0;
+      slabs_in_next   = 1'b0;
+    end else if (taken) begin
+      beat_next = ref_beat + 7'd1;
+      if (slab_end) begin
+        slabs_done_next = ref_slabs_done + 14'd1;
+        if (row_end) begin
+          slab_col_next = '0;
+          slab_row_next = slab_row + 7'd1;
+        end else begin
+          slab_col_next = slab_col + 7'd1;
+        end
+      end
+      if (frame_end) begin
+        slabs_in_next = 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -63,26 +117,12 @@ module rana_reference (
       slab_col       <= '0;
       slab_row       <= '0;
       slabs_in       <= 1'b0;
-    end else if (frame_start) begin
-      ref_beat       <= '0;
-      ref_slabs_done <= '0;
-      slab_col       <= '0;
-      slab_row       <= '0;
-      slabs_in       <= 1'b0;
-    end else if (accept) begin
-      ref_beat <= ref_beat + 7'd1;
-      if (slab_end) begin
-        ref_slabs_done <= ref_slabs_done + 14'd1;
-        if (row_end) begin
-          slab_col <= '0;
-          slab_row <= slab_row + 7'd1;
-        end else begin
-          slab_col <= slab_col + 7'd1;
-        end
-      end
-      if (frame_end) begin
-        slabs_in <= 1'b1;
-      end
+    end else begin
+      ref_beat       <= beat_next;
+      ref_slabs_done <= slabs_done_next;
+      slab_col       <= slab_col_next;
+      slab_row       <= slab_row_next;
+      slabs_in       <= slabs_in_next;
     end
   end
 
@@ -93,51 +133,76 @@ module rana_reference (
   logic [6:0]  prior_col;
   logic [13:0] prior_user;
   logic        user_step;
+  logic        prior_valid_next;
+  logic [6:0]  prior_col_next;
+  logic [13:0] prior_user_next;
+  logic        user_step_next;
 
   assign user_step = prior_valid & (prior_col != width_last);
+
+  always_comb begin
+    prior_valid_next = prior_valid;
+    prior_col_next   = prior_col;
+    prior_user_next  = prior_user;
+    if (frame_start) begin
+      prior_valid_next = 1'b0;
+      prior_col_next   = '0;
+      prior_user_next  = '0;
+    end else if (taken & slab_end) begin
+      if (ref_slabs_done == 14'd3) begin
+        prior_valid_next = 1'b1;
+      end
+      if (prior_valid) begin
+        prior_col_next  = (prior_col == set_width) ? 7'd0 : prior_col + 7'd1;
+        prior_user_next = prior_user + 14'(user_step);
+      end
+    end
+  end
+
+  assign user_step_next = prior_valid_next & (prior_col_next != width_last);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prior_valid <= 1'b0;
       prior_col   <= '0;
       prior_user  <= '0;
-    end else if (frame_start) begin
-      prior_valid <= 1'b0;
-      prior_col   <= '0;
-      prior_user  <= '0;
-    end else if (accept & slab_end) begin
-      if (ref_slabs_done == 14'd3) begin
-        prior_valid <= 1'b1;
-      end
-      if (prior_valid) begin
-        prior_col  <= (prior_col == set_width) ? 7'd0 : prior_col + 7'd1;
-        prior_user <= prior_user + 14'(user_step);
-      end
+    end else begin
+      prior_valid <= prior_valid_next;
+      prior_col   <= prior_col_next;
+      prior_user  <= prior_user_next;
     end
   end
 
+  // Both candidates are judged on the counts after this cycle's step.
   logic signed [14:0] user_lead;
   logic [6:0]         beat_after;
   logic [3:0]         row_here;
   logic [3:0]         row_after;
+  logic               slab_end_next;
+  logic               frame_end_next;
   logic               free_here;
   logic               free_after;
   logic               free_next_slab;
 
-  assign user_lead  = $signed({1'b0, blend_tiles_done}) - $signed({1'b0, prior_user});
-  assign beat_after = ref_beat + 7'd1;
-  assign row_here   = ref_beat[6] ? 4'd15 : ref_beat[5:2];
-  assign row_after  = beat_after[6] ? 4'd15 : beat_after[5:2];
+  assign user_lead      = $signed({1'b0, blend_tiles_done}) - $signed({1'b0, prior_user_next});
+  assign beat_after     = beat_next + 7'd1;
+  assign row_here       = beat_next[6] ? 4'd15 : beat_next[5:2];
+  assign row_after      = beat_after[6] ? 4'd15 : beat_after[5:2];
+  assign slab_end_next  = beat_next == 7'd127;
+  assign frame_end_next = slab_end_next & (slab_col_next == set_width) & (slab_row_next == height_last);
 
-  assign free_here  = ~prior_valid | (user_lead > 0) | ((user_lead == 0) & (blend_rows_done > {1'b0, row_here}));
-  assign free_after = ~prior_valid | (user_lead > 0) | ((user_lead == 0) & (blend_rows_done > {1'b0, row_after}));
+  assign free_here  = ~prior_valid_next | (user_lead > 0) | ((user_lead == 0) & (blend_rows_done > {1'b0, row_here}));
+  assign free_after = ~prior_valid_next | (user_lead > 0) | ((user_lead == 0) & (blend_rows_done > {1'b0, row_after}));
 
   // Row 0 of the next slab, against the tracker after its step.
-  assign free_next_slab = ~(prior_valid | (ref_slabs_done == 14'd3))
-                        | (user_step ? (user_lead > 1) : (user_lead > 0))
-                        | ((user_step ? (user_lead == 1) : (user_lead == 0)) & (blend_rows_done != 5'd0));
+  assign free_next_slab = ~(prior_valid_next | (slabs_done_next == 14'd3))
+                        | (user_step_next ? (user_lead > 1) : (user_lead > 0))
+                        | ((user_step_next ? (user_lead == 1) : (user_lead == 0)) & (blend_rows_done != 5'd0));
 
   // READY
+  // A high ready is taken as a beat accepted now. That is safe because a
+  // beat once allowed stays allowed until it is accepted, so ref_valid never
+  // reaches this logic.
   logic [2:0] queue_count;
   logic       queue_room;
   logic       ready_here;
@@ -147,19 +212,20 @@ module rana_reference (
   assign queue_room = queue_count != 3'(QUEUE_DEPTH);
 
   assign ready_here = frame_active
-                    & ~slabs_in
+                    & ~slabs_in_next
                     & free_here
-                    & ((ref_beat[2:0] != 3'd7) | queue_room);
+                    & ((beat_next[2:0] != 3'd7) | queue_room);
 
   assign ready_after = frame_active
-                     & ~frame_end
-                     & (slab_end ? free_next_slab
-                                 : (free_after & ((ref_beat[2:0] != 3'd6) | queue_room)));
+                     & ~slabs_in_next
+                     & ~frame_end_next
+                     & (slab_end_next ? free_next_slab
+                                      : (free_after & ((beat_next[2:0] != 3'd6) | queue_room)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ref_ready <= 1'b0;
-    end else if (accept) begin
+    end else if (ref_ready) begin
       ref_ready <= ready_after;
     end else begin
       ref_ready <= ready_here;
@@ -174,11 +240,11 @@ module rana_reference (
   assign word_addr = {ref_slabs_done[1:0], ref_beat[6:2], ref_beat[1]};
 
   always_ff @(posedge clk) begin
-    if (accept & ~ref_beat[0]) begin
-      ref0_wr_data <= ref_data;
+    if (taken & ~ref_beat[0]) begin
+      ref0_wr_data <= taken_data;
     end
-    if (accept & ref_beat[0]) begin
-      ref1_wr_data <= ref_data;
+    if (taken & ref_beat[0]) begin
+      ref1_wr_data <= taken_data;
     end
   end
 
@@ -189,12 +255,12 @@ module rana_reference (
       ref0_wr_addr <= '0;
       ref1_wr_addr <= '0;
     end else begin
-      bank0_valid <= (accept & ~ref_beat[0]) | (bank0_valid & phase);
-      bank1_valid <= (accept & ref_beat[0]) | (bank1_valid & phase);
-      if (accept & ~ref_beat[0]) begin
+      bank0_valid <= (taken & ~ref_beat[0]) | (bank0_valid & phase);
+      bank1_valid <= (taken & ref_beat[0]) | (bank1_valid & phase);
+      if (taken & ~ref_beat[0]) begin
         ref0_wr_addr <= word_addr;
       end
-      if (accept & ref_beat[0]) begin
+      if (taken & ref_beat[0]) begin
         ref1_wr_addr <= word_addr;
       end
     end
@@ -204,8 +270,8 @@ module rana_reference (
   assign ref1_wr_en = bank1_valid & ~phase;
 
   always_comb begin
-    assert (!(rst_n & accept & ~ref_beat[0] & bank0_valid & phase)) else $error("u_ref0 word overrun");
-    assert (!(rst_n & accept & ref_beat[0] & bank1_valid & phase)) else $error("u_ref1 word overrun");
+    assert (!(rst_n & taken & ~ref_beat[0] & bank0_valid & phase)) else $error("u_ref0 word overrun");
+    assert (!(rst_n & taken & ref_beat[0] & bank1_valid & phase)) else $error("u_ref1 word overrun");
   end
 
   // REFERENCE DECIMATOR
@@ -227,8 +293,8 @@ module rana_reference (
       decim_beat  <= '0;
       decim_slot  <= '0;
     end else begin
-      decim_valid <= accept;
-      if (accept) begin
+      decim_valid <= taken;
+      if (taken) begin
         decim_beat <= ref_beat;
         decim_slot <= ref_slabs_done[1:0];
       end

@@ -81,6 +81,17 @@ scheme = "qualified"
 from = ["u_cfg.u_regs.hold_*", "u_cfg.u_core.status_idle_hold_reg", "u_cfg.u_core.status_count_hold*"]
 reason = "settings and status words stay stable through their handshake, and the capture follows the request synchroniser"
 
+# ALLOWED STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp", "axi_rresp"]
+reason = "every register access completes, so both responses are always OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_awprot", "axi_arprot"]
+reason = "registers are whole 32-bit words, so the byte offset is ignored, and every access is allowed whatever its protection"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

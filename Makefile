@@ -2,6 +2,9 @@ SHELL := /bin/bash
 
 include flow/config.mk
 
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 SETTINGS := flow/settings.tcl flow/config.mk
 SDC      := constraints/flow.sdc constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 OPENROAD_RUN = $(OPENROAD) -no_init -exit -threads $(THREADS)
@@ -91,7 +94,8 @@ cases:
 bench:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
-ci: model bench place check_floorplan port_check early
+ci: model bench place check_floorplan early
+	scripts/run_check.sh port_registers build/checks/port_check.log $(MAKE) --no-print-directory port_check
 
 # CLOCK TREE, ROUTING AND FINISHING
 .PHONY: cts grt route finish clock_check slice_check
@@ -134,15 +138,24 @@ $(FLOW_DIR)/final/$(DESIGN).odb $(FLOW_DIR)/final/$(DESIGN).gds &: $(FLOW_DIR)/s
 
 # HAND-OFF VIEWS
 # One session for each corner, because a timing model written with several
-# corners loaded takes the slow delays into the fast view.
-.PHONY: handoff
+# corners loaded takes the slow delays into the fast view. The fast session
+# reads the LEF and the slow model back, so it runs second.
+.PHONY: handoff sources
 
 handoff: $(FLOW_DIR)/handoff/$(DESIGN)_fast.lib
 
-$(FLOW_DIR)/handoff/$(DESIGN)_fast.lib: $(FLOW_DIR)/stamps/handoff.sha $(FLOW_DIR)/final/$(DESIGN).odb
+$(FLOW_DIR)/handoff/$(DESIGN)_slow.lib: $(FLOW_DIR)/stamps/handoff.sha $(FLOW_DIR)/final/$(DESIGN).odb $(FLOW_DIR)/final/$(DESIGN).gds
 	@mkdir -p $(@D)
-	HANDOFF_CORNER=slow $(OPENROAD_RUN) -log $(@D)/handoff_slow.log flow/handoff.tcl
-	HANDOFF_CORNER=fast $(OPENROAD_RUN) -log $(@D)/handoff_fast.log flow/handoff.tcl
+	CORNER=slow $(OPENROAD_RUN) -log $(@D)/slow.log flow/handoff.tcl
+
+$(FLOW_DIR)/handoff/$(DESIGN)_fast.lib: $(FLOW_DIR)/handoff/$(DESIGN)_slow.lib
+	CORNER=fast $(OPENROAD_RUN) -log $(@D)/fast.log flow/handoff.tcl
+
+# POWER FEED POINTS
+# Generated from the routed straps and committed, because the sign-off
+# configuration includes it.
+sources: $(FLOW_DIR)/final/$(DESIGN).odb
+	$(OPENROAD_RUN) scripts/power_sources.tcl
 
 # PROJECT CHECKS
 # Each writes its log under build/checks and fails on a miss.
@@ -166,22 +179,19 @@ utilization: $(FLOW_DIR)/final/$(DESIGN).odb
 
 # SIGN-OFF
 # The full run of the sign-off command in both modes, then the project's own
-# checks. Every step runs whatever the one before gave, and the target fails
-# at the end if any of them failed.
+# checks under their keys in signoff/pending. Every step runs whatever the one
+# before gave, and the target fails at the end if any of them failed.
 .PHONY: signoff
 
-SIGNOFF_STEPS = port_check scan_shift reset_check clock_check slice_check utilization
+SIGNOFF_CHECKS = port_registers:port_check scan_shift:scan_shift reset_four_state:reset_check \
+                 clock_insertion:clock_check slice_map:slice_check utilization:utilization
 
-signoff: finish handoff
+signoff: finish handoff sources
 	@mkdir -p build/checks
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) 2>&1 | tee build/checks/signoff.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
-	for step in $(SIGNOFF_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step > build/checks/$$step.log 2>&1; then \
-	    echo "PASS  $$step"; \
-	  else \
-	    echo "FAIL  $$step (build/checks/$$step.log)"; status=1; \
-	  fi; \
+	for pair in $(SIGNOFF_CHECKS); do \
+	  scripts/run_check.sh $${pair%%:*} build/checks/$${pair##*:}.log $(MAKE) --no-print-directory $${pair##*:} || status=1; \
 	done; \
 	exit $$status

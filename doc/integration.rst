@@ -30,9 +30,14 @@ Power and routing
 
 VDD and VSS are pins on the block's vertical TopMetal1 straps, 4.0 um wide,
 with each net repeating every 40 um (``flow/pdn.tcl``). The chip's horizontal
-TopMetal2 straps cross them and connect at every crossing. Our static IR-drop
-limit of 3% per rail is counted from the TopMetal1 pins, so the chip's own
-drop down to those pins adds to it and must be budgeted at chip level.
+TopMetal2 straps cross them and connect at every crossing. We assume chip
+straps 10 um wide, with VDD and VSS alternating and each net repeating every
+100 um, the first VDD strap centred 30 um and the first VSS strap 80 um above
+the core's lower edge. The sign-off feeds each rail only at those crossings
+(``scripts/power_sources.tcl`` writes the points from the routed straps), so
+a coarser chip grid needs the drop measured again. Our static IR-drop limit
+of 3% per rail is counted from the TopMetal1 pins, so the chip's own drop
+down to those pins adds to it and must be budgeted at chip level.
 Signals use Metal1 to Metal5 only, and TopMetal2 stays with the chip over the
 whole block.
 
@@ -84,17 +89,32 @@ tester drives ``rst_n`` and ``aresetn`` directly.
 Hand-off views
 --------------
 
-============  ================================================================
-View          Contents
-============  ================================================================
-GDS           layout of the block with its SRAMs
-LEF           outline, signal pins, TopMetal1 supply pins and obstructions
-Liberty       timing model of the block at the slow and the fast corner
-netlist       Verilog after scan insertion and hold repair
-SPEF          extracted parasitics of the routed block
-SDC           ``func`` and ``shift`` modes
-slice map     scripted site of every SAD column and blend lane register
-============  ================================================================
+============  ======================================================  ==================================
+View          Contents                                                File in ``build/flow/handoff/``
+============  ======================================================  ==================================
+GDS           layout of the block with its SRAMs                      ``rana_tnr.gds``
+LEF           outline, signal pins, TopMetal1 supply pins and         ``rana_tnr.lef``
+              obstructions on Metal1 to Metal5 and TopMetal1
+Liberty       timing model of the block, one for each corner          ``rana_tnr_slow.lib``,
+                                                                      ``rana_tnr_fast.lib``
+netlist       Verilog after scan insertion and hold repair, and a     ``rana_tnr.v``, ``rana_tnr.pg.v``
+              copy with supply pins
+SPEF          extracted parasitics of the routed block                ``rana_tnr_slow.spef``,
+                                                                      ``rana_tnr_fast.spef``
+SDC           ``func`` mode, written after the tree with propagated   ``rana_tnr_func.sdc``
+              clocks
+slice map     scripted site of every SAD column and blend lane        ``slice_map.csv``
+              register
+============  ======================================================  ==================================
+
+``make handoff`` writes them, one OpenROAD session for each corner, because a
+timing model written with several corners loaded takes the slow delays into
+the fast view. The clock ports' driving cells are left out of the models, so
+the clock-to-output arcs start at the pins. The data inputs keep the
+``sg13g2_buf_4`` driver of the block's constraints. The kit's extraction rules
+have one process corner, so the two SPEF files differ only in their headers.
+The ``shift`` mode SDC is not written yet, and ``constraints/shift.sdc`` stands
+for it.
 
 The block's Liberty models rest on the kit's characterized SRAM Liberty. Its
 fast corner is at 1.32 V and -55 C, while the cells' fast corner is at

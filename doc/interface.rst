@@ -58,6 +58,14 @@ where both are high, and valid, once high, stays high with stable data until
 the beat moves. The block never waits for ``ready`` before raising
 ``valid``.
 
+``cur_ready`` and ``ref_ready`` are decided one cycle ahead, from counts that
+do not include the beat on the port. A high ready is taken as a beat
+accepted, so after a cycle with ready high and valid low, ready can stay low
+for one cycle even though the waiting beat is allowed. A beat is never
+offered ready when the flow-control rules of the specification forbid it.
+On ``wb_`` the block holds one more beat behind ``wb_data``, so that
+``wb_ready`` only selects between values prepared before the cycle.
+
 Registers
 ---------
 

@@ -222,14 +222,18 @@ Latency is counted from the last raw pixel of a tile to its last pixel on
 =================================  ======  ======
 step                               N = 9   N = 6
 =================================  ======  ======
+input port register                1       1
 last luma row, row-cache preload   10      10
 search passes                      72      112
 SAD pipeline and winner            10      10
 smoother                           4       4
 blend of 256 pixels                128     128
 blend pipeline, write-back buffer  14      14
-total                              238     278
+total                              239     279
 =================================  ======  ======
+
+The bench measures 232 cycles at N = 9 and 272 at N = 6 (``FIGURE
+tile_latency``).
 
 Settings and frames
 -------------------
@@ -402,16 +406,16 @@ N = 6.
 Latency and the left-neighbor bound
 -----------------------------------
 
-The latency budget adds up to ``166 + 8 ceil(81/N)`` cycles. The margin
+The latency budget adds up to ``167 + 8 ceil(81/N)`` cycles. The margin
 against the 300-cycle limit is:
 
 =====  ======  =====  ======
 N      Search  Total  Margin
 =====  ======  =====  ======
-9      72      238    62
-8      88      254    46
-7      96      262    38
-6      112     278    22
+9      72      239    61
+8      88      255    45
+7      96      263    37
+6      112     279    21
 =====  ======  =====  ======
 
 Every pipeline stage added to the budget spends margin. Stages in the winner
@@ -440,8 +444,8 @@ an offset in pass ``p`` is compared ``8p`` cycles later.
 Stages added before the search delay the final vector of tile ``t-1`` and the
 pass results of tile ``t`` alike, and stages after the smoother are outside
 the loop. They spend only the latency margin. All added stages together must
-stay within 22 cycles at N = 6, and at most 10 of them may lie in the winner
-and smoother.
+stay within 21 cycles at N = 6 (the input port register already took one),
+and at most 10 of them may lie in the winner and smoother.
 
 Area and outline
 ----------------
@@ -794,3 +798,11 @@ blend_tile_done    u_blend,       pulse as a tile's blend finishes, freeing its 
 wb_tile_done       u_wb, u_in     pulse as the last beat of a tile leaves on ``wb_``
 rgb_frame_done     u_dem, u_in    pulse as the last RGB pair of a frame leaves
 ================== ============== ===========================================================
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``781918a``, which registers ``cur_valid`` and
+``ref_valid`` at the ports. From then on an RTL change needs a reason from a
+sign-off report, a review finding or a failing test, and its commit message
+names that reason.

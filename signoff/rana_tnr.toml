@@ -1,4 +1,4 @@
-include = "signoff/rana_tnr.limits.toml"
+include = ["signoff/rana_tnr.limits.toml", "signoff/rana_tnr.sources.toml"]
 design = "design.json"
 patience = 4
 

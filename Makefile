@@ -183,13 +183,16 @@ utilization: $(FLOW_DIR)/final/$(DESIGN).odb
 # before gave, and the target fails at the end if any of them failed.
 .PHONY: signoff
 
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, after a
+# change that moves them.
+SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS = port_registers:port_check scan_shift:scan_shift reset_four_state:reset_check \
                  clock_insertion:clock_check slice_map:slice_check utilization:utilization
 
 signoff: finish handoff sources
 	@mkdir -p build/checks
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) 2>&1 | tee build/checks/signoff.log; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee build/checks/signoff.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	for pair in $(SIGNOFF_CHECKS); do \
 	  scripts/run_check.sh $${pair%%:*} build/checks/$${pair##*:}.log $(MAKE) --no-print-directory $${pair##*:} || status=1; \

@@ -238,7 +238,17 @@ def case_search():
     before[12:24, 28:48] = rng.integers(0, 256, (12, 20))
     before[22, 22] = level + 20
 
+    # Rows of (2, 0) and its window are horizontal stripes, and its block
+    # adds 48 and 16 to luma columns 0 and 1. Every offset with dy = 0 then
+    # has SAD 512, made of pair sums 48 + 16 whose carry runs from bit 4
+    # through bit 5. (0, 0) wins on length, and the upper (0, 0) qualifies
+    # within the threshold.
+    stripes = np.array([70, 190, 30, 150, 110, 20, 170, 60, 130, 40, 200, 90])
+    before[12:24, 0:12] = stripes[:, None]
+
     after = before.copy()
+    after[16:24, 0] += 48
+    after[16:24, 1] += 16
 
     def moved(r, t, dx, dy):
         top, left = 8 * r + dy, 8 * t + dx
@@ -422,6 +432,13 @@ def check_coverage(name, results, frames):
         smoothed = {(rec.frame, rec.row, rec.column + 1) for rec in corner}
         if not any((rec.frame, rec.row, rec.column) in smoothed for rec in later):
             problems.append("no tile whose left neighbor got (-4, -4) from the smoother")
+        striped = [
+            rec
+            for rec in later
+            if rec.final == (0, 0) and all(rec.sads[model.offset_number(dx, 0)] == 512 for dx in range(-4, 5))
+        ]
+        if not striped:
+            problems.append("no tile with every offset of dy = 0 tied at 512")
 
     if name == "edges":
         width, height = results[0].settings.width, results[0].settings.height

@@ -1299,6 +1299,21 @@ module rana_tnr_tb;
     threshold_written = 1'b1;
   endtask
 
+  // The status request reaches the AXI side through a two-stage synchronizer
+  // that leaves reset with the port, so a read taken at the first open edge
+  // still returns the reset value of the core bits (2 and 31:16).
+  task automatic first_status_after_axi_reset(input string when);
+    logic [31:0] value;
+    bit ok;
+    send_ar(ADDR_STATUS);
+    take_r(0, value, ok);
+    if (!ok || ar_wait < 2)
+      fail($sformatf("%s: STATUS read accepted %0d aclk edges after the reset ended, at least 2 expected", when, ar_wait));
+    else if ((value & 32'hFFFF_0004) != 32'h0)
+      fail($sformatf("%s: STATUS read at the first open edge gives %08h, core bits at their reset value expected", when, value));
+    wait_status(STATUS_IDLE, STATUS_IDLE, {when, ", engine idle"}, value);
+  endtask
+
   // start the case and stop at a given current beat, with the next frame already committed
   task automatic run_to_beat(input string label, input int frame, input int beat);
     start_pass(label, 1'b0);
@@ -1819,6 +1834,11 @@ module rana_tnr_tb;
       first_access_after_axi_reset(threshold_written);
       check_defaults("after AXI reset", 1'b1, 1'b0);
     end
+
+    // AXI reset alone with a STATUS read waiting as the port opens
+    pass_label = "AXI, STATUS after AXI reset";
+    pulse_reset(1'b0, 1'b1, RESET_MIN_NS);
+    first_status_after_axi_reset("first STATUS read after an AXI reset");
 
     // both resets together
     pass_label = "AXI, both resets";

@@ -37,6 +37,7 @@ $(eval $(call stamp,place,flow/place.tcl $(SETTINGS) $(SDC)))
 $(eval $(call stamp,cts,flow/cts.tcl $(SETTINGS) $(SDC)))
 $(eval $(call stamp,grt,flow/grt.tcl $(SETTINGS) $(SDC)))
 $(eval $(call stamp,route,flow/drt.tcl $(SETTINGS) $(SDC)))
+$(eval $(call stamp,eco,flow/eco.tcl flow/eco_parasitics.tcl $(SETTINGS) $(SDC)))
 $(eval $(call stamp,finish,flow/finish.tcl $(SETTINGS) $(SDC)))
 $(eval $(call stamp,handoff,flow/handoff.tcl $(SETTINGS) $(SDC)))
 
@@ -98,11 +99,12 @@ ci: model bench place check_floorplan early
 	scripts/run_check.sh port_registers build/checks/port_check.log $(MAKE) --no-print-directory port_check
 
 # CLOCK TREE, ROUTING AND FINISHING
-.PHONY: cts grt route finish clock_check slice_check
+.PHONY: cts grt route eco finish clock_check slice_check
 
 cts:    $(FLOW_DIR)/cts/$(DESIGN).odb
 grt:    $(FLOW_DIR)/grt/$(DESIGN).odb
 route:  $(FLOW_DIR)/route/$(DESIGN).odb
+eco:    $(FLOW_DIR)/eco/$(DESIGN).odb
 finish: $(FLOW_DIR)/final/$(DESIGN).odb $(FLOW_DIR)/final/$(DESIGN).gds
 
 $(FLOW_DIR)/cts/$(DESIGN).odb: $(FLOW_DIR)/stamps/cts.sha $(FLOW_DIR)/place/$(DESIGN).odb
@@ -132,7 +134,15 @@ $(FLOW_DIR)/route/$(DESIGN).odb: $(FLOW_DIR)/stamps/route.sha $(FLOW_DIR)/grt/$(
 	@mkdir -p $(@D)
 	$(OPENROAD_RUN) -log $(@D)/route.log flow/drt.tcl
 
-$(FLOW_DIR)/final/$(DESIGN).odb $(FLOW_DIR)/final/$(DESIGN).gds &: $(FLOW_DIR)/stamps/finish.sha $(FLOW_DIR)/route/$(DESIGN).odb
+# ECO
+# Hold misses left after detailed routing are repaired on the routed database
+# with extracted parasitics, and only the touched nets are routed again.
+$(FLOW_DIR)/eco/$(DESIGN).odb: $(FLOW_DIR)/stamps/eco.sha $(FLOW_DIR)/route/$(DESIGN).odb
+	@mkdir -p $(@D)
+	$(OPENROAD_RUN) -log $(@D)/parasitics.log flow/eco_parasitics.tcl
+	$(OPENROAD_RUN) -log $(@D)/eco.log flow/eco.tcl
+
+$(FLOW_DIR)/final/$(DESIGN).odb $(FLOW_DIR)/final/$(DESIGN).gds &: $(FLOW_DIR)/stamps/finish.sha $(FLOW_DIR)/eco/$(DESIGN).odb
 	@mkdir -p $(@D)
 	$(OPENROAD_RUN) -log $(@D)/finish.log flow/finish.tcl
 

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 set ::clock_tree_built 1
-load_stage route
+load_stage eco
 
 # FILL
 # Plain filler only: the kit's decap cells break M1.b beside routed wires.

@@ -12,4 +12,5 @@ place-1 (N=9)  468ba48 placement  -0.124     -0.652    -0.267  not run   n/a  23
 place-2 (N=6)  2d5a4b1 placement  -0.399     -4.415    not run not run   n/a  2310.2x1444.0   place-2
 grt-1 (N=6)    d9b7810 global rt  +0.099     0.000     +0.049  0         n/a  2310.2x1444.0   grt-1
 route-1 (N=6)  a7ac162 GDS        +0.252     0.000     +0.009  0         0    2310.2x1444.0   route-1
+signoff-1      a27a021 sign-off   +0.038     0.000     -0.018  0         0    2316.5x1447.7   signoff-1
 =============  ======  =========  =========  ========  ======  ========  ===  ==============  ============

@@ -1,0 +1,128 @@
+source [file join [file dirname [info script]] settings.tcl]
+set ::clock_tree_built 1
+load_stage route
+set block [ord::get_db_block]
+
+# EXTRACTED PARASITICS
+# Sign-off extracts with the same rules and takes 0.88 of their capacitance at
+# the fast corner, which the hold margin below covers.
+read_spef $flow_dir/eco/route.spef
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 > $flow_dir/eco/hold_before.rpt
+
+# HOLD REPAIR
+# Cells in place stay locked, so only the new delay cells are legalized, and
+# only the nets whose pins changed lose their wires and are routed again.
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+
+# CLOCK LEAVES
+# A few leaf nets of the tree reach a register more than 250 um from their
+# buffer, where the extracted clock slew passes 150 ps at the typical corner.
+# Those registers get a buffer of their own at their centroid. Only flops are
+# moved. Nets between tree buffers are long by design, and clock gates and
+# SRAM clock pins keep the arrival that their delay buffers balanced.
+set leaf_limit [expr {250 * [$block getDbUnitsPerMicron]}]
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} continue
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver || ![string match sg13g2_*dfrbp* [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_limit} {
+      lappend far "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  if {![llength $far]} continue
+  set location [list [expr {$sum_x / [llength $far] / double([$block getDbUnitsPerMicron])}] \
+                     [expr {$sum_y / [llength $far] / double([$block getDbUnitsPerMicron])}]]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -load_pins [get_pins $far] \
+    -location $location -buffer_name clk_leaf_$split -net_name clk_leaf_${split}_net
+  foreach leaf [$block getNets] {
+    if {[string match clk_leaf_${split}_net* [$leaf getName]]} {
+      $leaf setSigType CLOCK
+    }
+  }
+  incr split
+}
+puts "ECO $split clock leaves split"
+
+repair_timing -hold -hold_margin 0.06
+
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, [dict size $touched] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $flow_dir/eco/drc.rpt -verbose 1
+
+# ANTENNAS
+if {[check_antennas]} {
+  repair_antennas sg13g2_antennanp
+  set map [open $flow_dir/place/slice_map.csv]
+  gets $map
+  while {[gets $map line] >= 0} {
+    [$block findInst [lindex [split $line ,] 0]] setPlacementStatus FIRM
+  }
+  close $map
+  check_placement -verbose
+  global_connect
+  detailed_route -output_drc $flow_dir/eco/drc.rpt -verbose 1
+}
+global_connect
+
+write_stage eco
+
+# SLACK AFTER
+# Extraction rewrites the router's patches, so it follows the saved database.
+define_process_corner -ext_model_index 0 slow
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+write_spef $flow_dir/eco/eco.spef
+read_spef $flow_dir/eco/eco.spef
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 > $flow_dir/eco/hold_after.rpt

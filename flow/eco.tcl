@@ -46,7 +46,7 @@ foreach net [$block getNets] {
     if {$iterm eq $driver || ![string match sg13g2_*dfrbp* [[[$iterm getInst] getMaster] getName]]} continue
     lassign [[$iterm getInst] getLocation] x y
     if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_limit} {
-      lappend far "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      lappend far [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
       incr sum_x $x
       incr sum_y $y
     }
@@ -54,7 +54,12 @@ foreach net [$block getNets] {
   if {![llength $far]} continue
   set location [list [expr {$sum_x / [llength $far] / double([$block getDbUnitsPerMicron])}] \
                      [expr {$sum_y / [llength $far] / double([$block getDbUnitsPerMicron])}]]
-  insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -load_pins [get_pins $far] \
+  # STA names carry no escapes, unlike the database's.
+  set far_pins [get_pins $far]
+  if {[llength $far_pins] != [llength $far]} {
+    error "clock leaf [$net getName]: [llength $far] far pins, [llength $far_pins] found in STA"
+  }
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -load_pins $far_pins \
     -location $location -buffer_name clk_leaf_$split -net_name clk_leaf_${split}_net
   foreach leaf [$block getNets] {
     if {[string match clk_leaf_${split}_net* [$leaf getName]]} {

@@ -1,8 +1,10 @@
 First full sign-off, SAD_COLUMNS = 6
 ====================================
 
-``make signoff SIGNOFF_ARGS=--record`` ran in a clean clone of commit
-``a27a021``: the flow from synthesis to GDS (37 minutes at 8 threads), the
+The flow from synthesis to GDS (37 minutes at 8 threads) ran by ``make
+finish`` in a clean clone of commit ``781918a``, the RTL freeze. The clone
+was then brought to commit ``a27a021``, which changes no input of a flow
+stage, and ``make signoff SIGNOFF_ARGS=--record`` ran there: the
 hand-off views, the whole ``signoff run signoff/rana_tnr.toml`` in both modes
 at the slow, typical and fast corners (50 minutes, 44 of them in DRC), and the
 project's own checks. A run of the command on the older routed database of

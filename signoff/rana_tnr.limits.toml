@@ -65,3 +65,10 @@ max = 128
 [[goal]]
 figure = "bench_tile_latency"
 max = 300
+
+# OUTLINE
+# 53% starting utilization of the frozen netlist gives a 3.46 mm2 die; the
+# bound leaves room for the registers that the port rule still needs.
+[[goal]]
+figure = "die_area_um2"
+max = 3520000

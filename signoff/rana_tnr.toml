@@ -2,10 +2,14 @@ include = ["signoff/rana_tnr.limits.toml", "signoff/rana_tnr.sources.toml"]
 design = "design.json"
 patience = 4
 
+# A run on another build folder: -D flow=build/NAME/flow
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/rana_tnr.v"
-odb = "build/flow/final/rana_tnr.odb"
-gds = "build/flow/final/rana_tnr.gds"
+synth = "$flow/synth/rana_tnr.v"
+odb = "$flow/final/rana_tnr.odb"
+gds = "$flow/final/rana_tnr.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -120,8 +120,10 @@ picture: $(FLOW_DIR)/place/$(DESIGN).odb scripts/layout_boxes.tcl scripts/layout
 
 # CLOCK AND SLICE CHECKS
 # CHECK_DB names another database; INSERTION_LIMIT and SKEW_LIMIT (ns) override the limits.
+# CLOCK_CORNER=fast reports the fast corner's insertion without checking it.
 clock_check: $(or $(CHECK_DB),$(FLOW_DIR)/final/$(DESIGN).odb)
-	CHECK_DB=$< INSERTION_LIMIT=$(INSERTION_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) $(OPENROAD_RUN) scripts/clock_insertion.tcl
+	CHECK_DB=$< INSERTION_LIMIT=$(INSERTION_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) CLOCK_CORNER=$(CLOCK_CORNER) \
+	  $(OPENROAD_RUN) scripts/clock_insertion.tcl
 
 slice_check: $(or $(CHECK_DB),$(FLOW_DIR)/final/$(DESIGN).odb) $(FLOW_DIR)/place/$(DESIGN).odb
 	CHECK_DB=$< $(OPENROAD_RUN) scripts/check_slices.tcl

@@ -2,9 +2,11 @@ Rana-TNR interface
 ==================
 
 Rana-TNR has two clocks, four pixel streams, an AXI4-Lite register port and
-the scan ports. Every port is registered at the edge of the block. Ready and
-valid outputs come from flops, and no combinational path runs from an input
-port to an output port.
+the scan ports. Every port is registered at the edge of the block. An input
+reaches its first register through at most two logic gates, where buffers and
+delay cells are not counted and a clock gate counts as a register. Every
+output is driven by a flop, so no combinational path runs from an input port
+to an output port.
 
 Ports
 -----
@@ -63,8 +65,12 @@ do not include the beat on the port. A high ready is taken as a beat
 accepted, so after a cycle with ready high and valid low, ready can stay low
 for one cycle even though the waiting beat is allowed. A beat is never
 offered ready when the flow-control rules of the specification forbid it.
-On ``wb_`` the block holds one more beat behind ``wb_data``, so that
-``wb_ready`` only selects between values prepared before the cycle.
+``wb_`` and ``rgb_`` each have one spare entry behind the output register.
+The next state of both entries is prepared from registers for a beat taken
+and for a beat held, and ``wb_ready`` or ``rgb_ready`` only selects between
+the two. With ready high the stream moves one beat every cycle. A beat enters
+the spare entry only while ready is low, so the entry adds no latency, and
+the beats it holds follow without a gap once ready rises.
 
 Registers
 ---------
@@ -102,8 +108,36 @@ Address  Name           Type  Fields                                       Reset
   clamp reads bits 6:0 and 22:16 alone, so a field of 0 becomes 1. A write
   to COMMIT starts a commit whatever its strobes. Clearing the sticky bit
   needs the strobe of byte 0.
-- A write takes effect at the second ``aclk`` edge after the later of its AW
-  and W handshakes. A read accepted up to that edge returns the old value.
+
+AXI4-Lite handshakes
+--------------------
+
+The AW, W and AR channels are captured in registers when valid and ready are
+both high, and the address decode, the write and the read mux work on the
+captured copies in the next cycle. ``axi_awready``, ``axi_wready``,
+``axi_arready``, ``axi_bvalid``, ``axi_rvalid`` and ``axi_rdata`` come from
+flops. ``axi_bready`` and ``axi_rready`` only select the next state of the
+B and R valids and of the readies. An idle port holds all three readies high.
+
+In the table, edge 0 is the ``aclk`` edge at which the named handshake is
+made.
+
+=======================  ====  ================================================
+Handshake                Edge  Change
+=======================  ====  ================================================
+AW or W                  0     its ready falls
+later of AW and W        1     the write takes effect, ``axi_bvalid`` rises
+B                        0     ``axi_bvalid`` falls, ``axi_awready`` and
+                               ``axi_wready`` rise
+AR                       0     ``axi_arready`` falls
+AR                       1     ``axi_rvalid`` rises with ``axi_rdata``
+R                        0     ``axi_rvalid`` falls, ``axi_arready`` rises
+=======================  ====  ================================================
+
+A read returns the registers as they were before the edge at which
+``axi_rvalid`` rises. A read accepted at the same edge as the later of a
+write's AW and W, or before it, therefore returns the old value, and a read
+accepted one edge later returns the new one.
 
 Order of requests
 -----------------

@@ -229,8 +229,13 @@ SAD pipeline and winner            10      10
 smoother                           4       4
 blend of 256 pixels                128     128
 blend pipeline, write-back buffer  14      14
+``wb_`` spare entry                0       0
 total                              239     279
 =================================  ======  ======
+
+The write-back buffer row ends with the ``wb_data`` register. The spare entry
+behind it takes a beat only while ``wb_ready`` is low, so it adds no cycle
+without back-pressure.
 
 The bench measures 232 cycles at N = 9 and 272 at N = 6 (``FIGURE
 tile_latency``).
@@ -806,3 +811,10 @@ The RTL is frozen at commit ``781918a``, which registers ``cur_valid`` and
 ``ref_valid`` at the ports. From then on an RTL change needs a reason from a
 sign-off report, a review finding or a failing test, and its commit message
 names that reason.
+
+After the freeze, the port check (``make port_check``) gave the one reason
+for a change so far: ``wb_ready``, ``rgb_ready`` and the AXI inputs passed 3
+to 10 gates before their first register. The change prepares both outcomes of
+each handshake from registers and lets the input pick one, and registers the
+AXI read address ahead of the read mux. It had a second design review
+(design review document, second review).

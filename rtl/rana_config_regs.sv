@@ -62,26 +62,34 @@ module rana_config_regs (
   localparam logic [111:0] WEIGHT_RESET    = 112'h80f1c3460b14244070c142030404; // entry i is 4i+4
 
   // WRITE CHANNELS
-  logic       aw_full;
-  logic       w_full;
-  logic [9:0] aw_word;
+  // The readies are flops, and the valid and ready inputs only pick between
+  // next states built from registers. The keep attribute stops synthesis from
+  // folding the pick into the logic in front of it. A reopen term is needed
+  // only in the first cycle after reset, while every flop is still clear.
+  logic        aw_full;
+  logic        w_full;
+  logic [9:0]  aw_word;
   logic [31:0] w_data;
-  logic [3:0] w_strb;
-  logic       aw_take;
-  logic       w_take;
-  logic       write;
-  logic       aw_full_next;
-  logic       w_full_next;
-  logic       bvalid_next;
-  logic       aw_clk;
-  logic       w_clk;
+  logic [3:0]  w_strb;
+  logic        aw_take;
+  logic        w_take;
+  logic        b_take;
+  logic        write;
+  logic        aw_clk;
+  logic        w_clk;
+  (* keep *) logic aw_kept;
+  (* keep *) logic w_kept;
+  (* keep *) logic aw_reopen;
+  (* keep *) logic w_reopen;
 
-  assign aw_take      = axi_awvalid & axi_awready;
-  assign w_take       = axi_wvalid & axi_wready;
-  assign write        = aw_full & w_full;
-  assign aw_full_next = aw_take | (aw_full & ~write);
-  assign w_full_next  = w_take | (w_full & ~write);
-  assign bvalid_next  = write | (axi_bvalid & ~axi_bready);
+  assign aw_take   = axi_awvalid & axi_awready;
+  assign w_take    = axi_wvalid & axi_wready;
+  assign b_take    = axi_bvalid & axi_bready;
+  assign write     = aw_full & w_full;
+  assign aw_kept   = aw_full & ~write;
+  assign w_kept    = w_full & ~write;
+  assign aw_reopen = ~axi_awready & ~aw_full & ~axi_bvalid;
+  assign w_reopen  = ~axi_wready & ~w_full & ~axi_bvalid;
 
   always_ff @(posedge aclk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
@@ -91,11 +99,11 @@ module rana_config_regs (
       axi_awready <= 1'b0;
       axi_wready  <= 1'b0;
     end else begin
-      aw_full     <= aw_full_next;
-      w_full      <= w_full_next;
-      axi_bvalid  <= bvalid_next;
-      axi_awready <= ~aw_full_next & ~bvalid_next;
-      axi_wready  <= ~w_full_next & ~bvalid_next;
+      aw_full     <= aw_take | aw_kept;
+      w_full      <= w_take | w_kept;
+      axi_bvalid  <= write | (axi_bvalid & ~axi_bready);
+      axi_awready <= (axi_awready & ~axi_awvalid) | aw_reopen | b_take;
+      axi_wready  <= (axi_wready & ~axi_wvalid) | w_reopen | b_take;
     end
   end
 
@@ -346,29 +354,50 @@ module rana_config_regs (
   end
 
   // READ CHANNEL
+  // The read mux works on the registered address one cycle after the
+  // handshake, so the read sees the registers as they were before a write
+  // accepted in the same cycle.
+  logic        ar_full;
+  logic [9:0]  ar_word;
   logic        ar_take;
-  logic        rvalid_next;
+  logic        r_take;
   logic        busy;
   logic [31:0] read_word;
+  logic        ar_clk;
   logic        rdata_clk;
+  (* keep *) logic ar_reopen;
 
-  assign ar_take     = axi_arvalid & axi_arready;
-  assign rvalid_next = ar_take | (axi_rvalid & ~axi_rready);
-  assign busy        = restart_due | commit_wait | commit_req | ack_sync;
+  assign ar_take   = axi_arvalid & axi_arready;
+  assign r_take    = axi_rvalid & axi_rready;
+  assign ar_reopen = ~axi_arready & ~ar_full & ~axi_rvalid;
+  assign busy      = restart_due | commit_wait | commit_req | ack_sync;
 
   always_ff @(posedge aclk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
+      ar_full     <= 1'b0;
       axi_rvalid  <= 1'b0;
       axi_arready <= 1'b0;
     end else begin
-      axi_rvalid  <= rvalid_next;
-      axi_arready <= ~rvalid_next;
+      ar_full     <= ar_take;
+      axi_rvalid  <= ar_full | (axi_rvalid & ~axi_rready);
+      axi_arready <= (axi_arready & ~axi_arvalid) | ar_reopen | r_take;
     end
+  end
+
+  rana_clock_gate u_ar_gate (
+    .clk         (aclk),
+    .enable      (ar_take),
+    .test_enable (scan_en),
+    .gated_clk   (ar_clk)
+  );
+
+  always_ff @(posedge ar_clk) begin
+    ar_word <= axi_araddr[11:2];
   end
 
   always_comb begin
     read_word = 32'd0;
-    case (axi_araddr[11:2])
+    case (ar_word)
       ADDR_CTRL: begin
         read_word[0] = ctrl_enable & ~sticky;
         read_word[1] = ctrl_first | first_in_flight;
@@ -391,7 +420,7 @@ module rana_config_regs (
       end
       ADDR_WEIGHT0, ADDR_WEIGHT1, ADDR_WEIGHT2, ADDR_WEIGHT3: begin
         for (int slot = 0; slot < 4; slot++) begin
-          read_word[8*slot +: 7] = weight[7*(4*axi_araddr[3:2] + slot) +: 7];
+          read_word[8*slot +: 7] = weight[7*(4*ar_word[1:0] + slot) +: 7];
         end
       end
       default: begin
@@ -402,7 +431,7 @@ module rana_config_regs (
 
   rana_clock_gate u_rdata_gate (
     .clk         (aclk),
-    .enable      (ar_take),
+    .enable      (ar_full),
     .test_enable (scan_en),
     .gated_clk   (rdata_clk)
   );

@@ -340,15 +340,29 @@ module rana_demosaic (
   logic        second_last;
   logic [71:0] second_data;
   logic        push;
-  logic        pop;
   logic        first_enable;
   logic        first_clk;
   logic        second_clk;
 
-  assign advance      = !second_valid;
-  assign push         = advance && out_valid;
-  assign pop          = first_valid && rgb_ready;
-  assign first_enable = (second_valid && pop) || (push && (!first_valid || pop));
+  assign advance = !second_valid;
+  assign push    = advance && out_valid;
+
+  // Next states are built from registers alone, and rgb_ready only picks one.
+  // The keep attribute stops synthesis from folding the pick into the logic
+  // in front of it. In each pair one outcome implies the other, so the pick
+  // is a single AND-OR gate.
+  (* keep *) logic load_held;
+  (* keep *) logic load_taken;
+  (* keep *) logic valid_held;
+  (* keep *) logic second_held;
+  (* keep *) logic done_taken;
+
+  assign load_held    = push && !first_valid;
+  assign load_taken   = second_valid || push;
+  assign valid_held   = first_valid || push;
+  assign second_held  = second_valid || (push && first_valid);
+  assign done_taken   = first_valid && first_last;
+  assign first_enable = load_held || (rgb_ready && load_taken);
 
   rana_clock_gate u_first_gate (
     .clk         (clk),
@@ -368,6 +382,14 @@ module rana_demosaic (
     first_data <= second_valid ? second_data : out_data;
   end
 
+  always_ff @(posedge first_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_last <= 1'b0;
+    end else begin
+      first_last <= second_valid ? second_last : out_last;
+    end
+  end
+
   always_ff @(posedge second_clk) begin
     second_data <= out_data;
   end
@@ -375,24 +397,15 @@ module rana_demosaic (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_valid    <= 1'b0;
-      first_last     <= 1'b0;
       second_valid   <= 1'b0;
       second_last    <= 1'b0;
       rgb_frame_done <= 1'b0;
     end else begin
-      rgb_frame_done <= pop && first_last;
-      if (first_enable) begin
-        first_last <= second_valid ? second_last : out_last;
-      end
+      first_valid    <= load_taken || (!rgb_ready && valid_held);
+      second_valid   <= !rgb_ready && second_held;
+      rgb_frame_done <= rgb_ready && done_taken;
       if (push) begin
         second_last <= out_last;
-      end
-      if (second_valid) begin
-        first_valid  <= 1'b1;
-        second_valid <= !pop;
-      end else begin
-        first_valid  <= push || (first_valid && !pop);
-        second_valid <= push && first_valid && !pop;
       end
     end
   end

@@ -357,6 +357,7 @@ module rana_tnr #(
   rana_writeback u_wb (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .filt_valid   (filt_valid),
     .filt_data    (filt_data),
     .wb_free      (wb_free),

@@ -2,6 +2,7 @@
 module rana_writeback (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        filt_valid,
   input  logic [23:0] filt_data,
@@ -26,23 +27,20 @@ module rana_writeback (
 
   // OUTPUT QUEUE
   // The output register and one spare entry are refilled from registered
-  // counts only, so wb_ready selects between prepared values and never
-  // reaches the buffer pointers.
-  logic [1:0]  queue_count;
+  // state only, so wb_ready never reaches the buffer pointers.
+  logic        spare_valid;
   logic [23:0] spare;
   logic        room;
   logic        fill;
   logic [23:0] fill_data;
-  logic        leave;
 
   // wb_free reaches 32 only when the buffer is empty.
   assign empty     = wb_free[5];
-  assign room      = queue_count != 2'd2;
+  assign room      = ~spare_valid;
   assign fill      = room & (~empty | filt_valid);
   assign fill_data = empty ? filt_data : buffer[read_ptr];
   assign pop       = room & ~empty;
   assign push      = filt_valid & ~(room & empty);
-  assign leave     = wb_valid & wb_ready;
 
   always_ff @(posedge clk) begin
     if (push) begin
@@ -66,37 +64,47 @@ module rana_writeback (
     assert (!(rst_n & push & (wb_free == 6'd0))) else $error("write-back buffer overrun");
   end
 
-  // Both outcomes of the handshake are prepared ahead of wb_ready.
-  logic [1:0] count_stay;
-  logic [1:0] count_leave;
+  // HANDSHAKE OUTCOMES
+  // Next states are built from registers alone, and wb_ready only picks one.
+  // The keep attribute stops synthesis from folding the pick into the logic
+  // in front of it. In each pair one outcome implies the other, so the pick
+  // is a single AND-OR gate.
+  (* keep *) logic load_held;
+  (* keep *) logic load_taken;
+  (* keep *) logic valid_held;
+  (* keep *) logic spare_held;
+  logic            data_enable;
+  logic            data_clk;
 
-  assign count_stay  = queue_count + 2'(fill);
-  assign count_leave = queue_count + 2'(fill) - 2'd1;
+  assign load_held   = ~wb_valid & fill;
+  assign load_taken  = spare_valid | fill;
+  assign valid_held  = wb_valid | fill;
+  assign spare_held  = spare_valid | (wb_valid & fill);
+  assign data_enable = load_held | (wb_ready & load_taken);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_count <= '0;
       wb_valid    <= 1'b0;
-    end else if (leave) begin
-      queue_count <= count_leave;
-      wb_valid    <= count_leave != 2'd0;
+      spare_valid <= 1'b0;
     end else begin
-      queue_count <= count_stay;
-      wb_valid    <= count_stay != 2'd0;
+      wb_valid    <= load_taken | (~wb_ready & valid_held);
+      spare_valid <= ~wb_ready & spare_held;
     end
   end
 
+  rana_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (data_enable),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    wb_data <= spare_valid ? spare : fill_data;
+  end
+
   always_ff @(posedge clk) begin
-    if (leave) begin
-      if (queue_count == 2'd2) begin
-        wb_data <= spare;
-      end else if (fill) begin
-        wb_data <= fill_data;
-      end
-    end else if ((queue_count == 2'd0) & fill) begin
-      wb_data <= fill_data;
-    end
-    if (fill & (queue_count == 2'd1) & ~leave) begin
+    if (fill & wb_valid) begin
       spare <= fill_data;
     end
   end
@@ -111,7 +119,7 @@ module rana_writeback (
       beat         <= '0;
       wb_tile_done <= 1'b0;
     end else begin
-      left         <= leave;
+      left         <= wb_valid & wb_ready;
       beat         <= beat + 7'(left);
       wb_tile_done <= left & (beat == 7'd127);
     end

@@ -112,11 +112,16 @@ $(FLOW_DIR)/cts/$(DESIGN).odb: $(FLOW_DIR)/stamps/cts.sha $(FLOW_DIR)/place/$(DE
 	$(OPENROAD_RUN) -log $(@D)/cts.log flow/cts.tcl
 
 # LAYOUT PICTURE
-.PHONY: picture
+.PHONY: picture picture_routed
 
 picture: $(FLOW_DIR)/place/$(DESIGN).odb scripts/layout_boxes.tcl scripts/layout_picture.py
 	DATABASE=$< BOXES=$(FLOW_DIR)/place/boxes.txt $(OPENROAD_RUN) scripts/layout_boxes.tcl
 	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(FLOW_DIR)/place/boxes.txt doc/images/rana_tnr_placed.png
+
+# Routed picture: Metal2 to Metal5 and TopMetal1 of the final GDS
+picture_routed: $(FLOW_DIR)/final/$(DESIGN).gds scripts/layout_routed.py
+	$${PYTHON_EXE:-python3} scripts/layout_routed.py $< doc/images/rana_tnr_routed.png \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 
 # CLOCK AND SLICE CHECKS
 # CHECK_DB names another database; INSERTION_LIMIT and SKEW_LIMIT (ns) override the limits.
@@ -150,18 +155,25 @@ $(FLOW_DIR)/final/$(DESIGN).odb $(FLOW_DIR)/final/$(DESIGN).gds &: $(FLOW_DIR)/s
 
 # HAND-OFF VIEWS
 # One session for each corner, because a timing model written with several
-# corners loaded takes the slow delays into the fast view. The fast session
-# reads the LEF and the slow model back, so it runs second.
+# corners loaded takes the slow delays into the fast view. The slow session
+# writes the physical views, the parasitics and the func SDC, so it runs first,
+# and the shift SDC has a session of its own.
 .PHONY: handoff sources
 
-handoff: $(FLOW_DIR)/handoff/$(DESIGN)_fast.lib
+HANDOFF = $(FLOW_DIR)/handoff/$(DESIGN)
 
-$(FLOW_DIR)/handoff/$(DESIGN)_slow.lib: $(FLOW_DIR)/stamps/handoff.sha $(FLOW_DIR)/final/$(DESIGN).odb $(FLOW_DIR)/final/$(DESIGN).gds
+handoff: $(HANDOFF)_typ.lib $(HANDOFF)_fast.lib $(HANDOFF)_shift.sdc
+	set -o pipefail; $${PYTHON_EXE:-python3} scripts/check_views.py $(FLOW_DIR) | tee $(FLOW_DIR)/handoff/check_views.log
+
+$(HANDOFF)_slow.lib: $(FLOW_DIR)/stamps/handoff.sha $(FLOW_DIR)/final/$(DESIGN).odb $(FLOW_DIR)/final/$(DESIGN).gds
 	@mkdir -p $(@D)
-	CORNER=slow $(OPENROAD_RUN) -log $(@D)/slow.log flow/handoff.tcl
+	CORNER=slow MODE=func $(OPENROAD_RUN) -log $(@D)/slow.log flow/handoff.tcl
 
-$(FLOW_DIR)/handoff/$(DESIGN)_fast.lib: $(FLOW_DIR)/handoff/$(DESIGN)_slow.lib
-	CORNER=fast $(OPENROAD_RUN) -log $(@D)/fast.log flow/handoff.tcl
+$(HANDOFF)_typ.lib $(HANDOFF)_fast.lib: $(HANDOFF)_%.lib: $(HANDOFF)_slow.lib
+	CORNER=$* MODE=func $(OPENROAD_RUN) -log $(@D)/$*.log flow/handoff.tcl
+
+$(HANDOFF)_shift.sdc: $(HANDOFF)_slow.lib
+	CORNER=slow MODE=shift $(OPENROAD_RUN) -log $(@D)/shift.log flow/handoff.tcl
 
 # POWER FEED POINTS
 # Generated from the routed straps and committed, because the sign-off

@@ -2,42 +2,202 @@ source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $::env(THREADS)
 
 set corner $::env(CORNER)
-if {$corner ni {slow fast}} {
-  error "CORNER must be slow or fast, not '$corner'"
+set mode   $::env(MODE)
+if {$corner ni {slow typ fast} || $mode ni {func shift}} {
+  error "CORNER must be slow, typ or fast and MODE func or shift, not '$corner' and '$mode'"
 }
 set handoff  $flow_dir/handoff
 set database $flow_dir/final/$design.odb
 file mkdir $handoff
 
 # ONE CORNER
-# Each corner has a session of its own. With both corners loaded, the fast
+# Each corner has a session of its own. With several corners loaded, the fast
 # model takes the slow corner's delays and hides hold misses at the top.
+set typ_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+foreach macro $macros {
+  lappend typ_libs $kit/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib
+}
 foreach lib [set ${corner}_libs] {
   read_liberty $lib
 }
 read_db $database
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+
+proc microns {value} {
+  global dbu
+  expr {double($value) / $dbu}
+}
+
+# The slow functional session writes the physical views and the parasitics
+# that the other sessions read.
+set first [expr {$corner eq "slow" && $mode eq "func"}]
 
 # PHYSICAL VIEWS
-# Written ahead of extraction, which drops the router's patches. Metal1 to
-# Metal5 are obstructed over the whole block and TopMetal2 stays free for the
-# chip's straps.
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $handoff/$design.lef
-  write_verilog -remove_cells {sg13g2_fill_*} $handoff/$design.v
-  write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_*} $handoff/$design.pg.v
+# Written ahead of extraction, which drops the router's patches.
+if {$first} {
   file copy -force $flow_dir/final/$design.gds $handoff/$design.gds
-  file copy -force $flow_dir/place/slice_map.csv $handoff/slice_map.csv
+
+  # Fill and decap cells carry no signal and are left out of the logical
+  # netlist. Antenna diodes and tie cells sit on signal nets and stay. The kit
+  # has no tap cells.
+  write_verilog -remove_cells {sg13g2_fill_* sg13g2_decap_*} $handoff/$design.v
+  write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_* sg13g2_decap_*} $handoff/$design.pg.v
+  write_verilog -include_pwr_gnd $handoff/$design.phys.v
+}
+
+# LEF ABSTRACT
+# The writer obstructs TopMetal1 over the whole block, on top of the block's
+# own supply pins, and stops its obstructions at the last shape rather than at
+# the outline. Its OBS section is replaced: Metal1 to Metal5 are covered to the
+# outline, and TopMetal1 everywhere but the straps, so that the chip's TopVia2
+# can land on them. TopMetal2 stays free for the chip.
+if {$first} {
+  set straps {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne $supply_layer} {
+          error "supply pin [$bterm getName] has a shape on [[$box getTechLayer] getName]"
+        }
+        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set width  [$die xMax]
+  set height [$die yMax]
+  set obstructions {}
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    lappend obstructions [list $layer 0 0 $width $height]
+  }
+
+  # TopMetal1 is cut into vertical slabs at the strap edges, and each slab is
+  # obstructed where no strap covers it.
+  set edges [list 0 $width]
+  foreach strap $straps {
+    lappend edges [lindex $strap 0] [lindex $strap 2]
+  }
+  set edges [lsort -integer -unique $edges]
+  foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+    set spans {}
+    foreach strap $straps {
+      lassign $strap strap_left strap_bottom strap_right strap_top
+      if {$strap_left <= $left && $strap_right >= $right} {
+        lappend spans [list $strap_bottom $strap_top]
+      }
+    }
+    set bottom 0
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span span_bottom span_top
+      if {$span_bottom > $bottom} {
+        lappend obstructions [list $supply_layer $left $bottom $right $span_bottom]
+      }
+      set bottom [expr {max($bottom, $span_top)}]
+    }
+    if {$bottom < $height} {
+      lappend obstructions [list $supply_layer $left $bottom $right $height]
+    }
+  }
+
+  set obs "  OBS\n"
+  set current ""
+  foreach obstruction $obstructions {
+    lassign $obstruction layer x0 y0 x1 y1
+    if {$layer ne $current} {
+      append obs "    LAYER $layer ;\n"
+      set current $layer
+    }
+    append obs "     RECT  [microns $x0] [microns $y0] [microns $x1] [microns $y1] ;\n"
+  }
+  append obs "  END\n"
+
+  set raw_lef $handoff/$design.raw.lef
+  write_abstract_lef -bloat_occupied_layers $raw_lef
+  set source [open $raw_lef]
+  set text [read $source]
+  close $source
+  set start [string first "\n  OBS\n" $text]
+  set end   [string first "\n  END\n" $text $start]
+  if {$start < 0 || $end < 0} {
+    error "$raw_lef has no OBS section to replace"
+  }
+  set target [open $handoff/$design.lef w]
+  puts -nonewline $target [string replace $text [expr {$start + 1}] [expr {$end + 6}] $obs]
+  close $target
+  file delete $raw_lef
+}
+
+# SLICE MAP
+# Every slice register as the routed database holds it, with the row and the
+# site index it sits on.
+if {$first} {
+  set rows {}
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] row_x row_y
+    dict lappend rows $row_y [list $row $row_x]
+  }
+  set scripted [open $flow_dir/place/slice_map.csv]
+  gets $scripted
+  set map [open $handoff/slice_map.csv w]
+  puts $map "instance,row,site,x,y,orientation"
+  while {[gets $scripted line] >= 0} {
+    set name [lindex [split $line ,] 0]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "slice register $name is not in $database"
+    }
+    lassign [$inst getLocation] x y
+    set site ""
+    if {[dict exists $rows $y]} {
+      foreach entry [dict get $rows $y] {
+        lassign $entry row row_x
+        set index [expr {($x - $row_x) / [$row getSpacing]}]
+        if {($x - $row_x) % [$row getSpacing] == 0 && $index >= 0 && $index < [$row getSiteCount]} {
+          set site [list [$row getName] $index]
+        }
+      }
+    }
+    if {$site eq ""} {
+      error "slice register $name at [microns $x] [microns $y] is on no row site"
+    }
+    puts $map [join [list $name {*}$site [microns $x] [microns $y] [$inst getOrient]] ,]
+  }
+  close $scripted
+  close $map
 }
 
 # PARASITICS
-# The kit's rules hold one process corner, so both views carry the same RC.
-define_process_corner -ext_model_index 0 $corner
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-write_spef $handoff/${design}_$corner.spef
-read_spef $handoff/${design}_$corner.spef
+# The kit ships nominal extraction rules only. As in the sign-off, the max and
+# min views are the nominal extraction with every capacitance scaled by 1.12
+# and 0.88 through the SPEF header's C_UNIT, and resistance is left as
+# extracted. The slow corner reads max, typ nom and fast min.
+set rc_scale  {max 1.12 nom 1 min 0.88}
+set corner_rc {slow max typ nom fast min}
+if {$first} {
+  define_process_corner -ext_model_index 0 nom
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  write_spef $handoff/${design}_nom.spef
 
-# FUNCTIONAL CONSTRAINTS
+  foreach rc {max min} {
+    set source [open $handoff/${design}_nom.spef]
+    set target [open $handoff/${design}_$rc.spef w]
+    while {[gets $source line] >= 0 && $line ne "*C_UNIT 1 PF"} {
+      puts $target $line
+    }
+    if {[eof $source]} {
+      error "${design}_nom.spef has no '*C_UNIT 1 PF' header to scale"
+    }
+    puts $target "*C_UNIT [dict get $rc_scale $rc] PF"
+    fcopy $source $target
+    close $source
+    close $target
+  }
+}
+read_spef $handoff/${design}_[dict get $corner_rc $corner].spef
+
+# CONSTRAINTS
 # write_timing_model adds a clock port's driving cell to every arc of that
 # clock, while the chip's own tree drives clk and aclk. Their drivers are held
 # back until the model is written, then set again for the SDC.
@@ -68,7 +228,7 @@ proc set_driving_cell {args} {
 }
 
 set ::clock_tree_built 1
-set flow_sdc constraints/func.sdc      ;# the file read_constraints reads
+set flow_sdc constraints/$mode.sdc      ;# the file read_constraints reads
 read_constraints
 set_propagated_clock [all_clocks]
 puts "clock drivers held back from the model: [llength $held_drivers]"
@@ -78,7 +238,10 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # TIMING MODEL
-write_timing_model -library_name ${design}_$corner -cell_name $design $handoff/${design}_$corner.lib
+set raw_model $handoff/${design}_$corner.raw.lib
+if {$mode eq "func"} {
+  write_timing_model -library_name ${design}_$corner -cell_name $design $raw_model
+}
 
 # SDC
 rename set_driving_cell {}
@@ -87,7 +250,8 @@ foreach command $held_drivers {
   set_driving_cell {*}$command
 }
 if {$corner eq "slow"} {
-  write_sdc -no_timestamp -digits 4 $handoff/${design}_func.sdc
+  set sdc $handoff/${design}_$mode.sdc
+  write_sdc -no_timestamp -digits 4 $sdc.raw
 
   # Read back against the hand-off netlist, since the reference pins name
   # escaped register instances.
@@ -97,7 +261,7 @@ if {$corner eq "slow"} {
   }
   puts $sdc_check [list read_verilog $handoff/$design.v]
   puts $sdc_check [list link_design $design]
-  puts $sdc_check [list read_sdc $handoff/${design}_func.sdc]
+  puts $sdc_check [list read_sdc $sdc.raw]
   puts $sdc_check {puts "SDC read back with [llength [all_clocks]] clocks"}
   close $sdc_check
   try {
@@ -107,183 +271,41 @@ if {$corner eq "slow"} {
   }
   puts [lindex [split [string trim $text] "\n"] end]
   if {[regexp -line {^(Warning|Error)} $text] || ![string match "*SDC read back with [llength [all_clocks]] clocks*" $text]} {
-    error "${design}_func.sdc does not read back cleanly:\n$text"
+    error "[file tail $sdc] does not read back cleanly:\n$text"
   }
+  file rename -force $sdc.raw $sdc
 }
 
-# VIEW CHECK
-# A fresh session reads the LEF and the models as the chip will, links them
-# under a small top and reports the arcs of a few ports. The fast session
-# also reads the slow model, so that both clock-to-output delays are compared.
-set views [expr {$corner eq "slow" ? {slow} : {slow fast}}]
-
-# Pins and straps of the block
-set core [$block getCoreArea]
-set dbu [$block getDbUnitsPerMicron]
-set signal_count 0
-set straps {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    set count 0
-    foreach swire [[$bterm getNet] getSWires] {
-      foreach wire [$swire getWires] {
-        if {![$wire isVia] && [[$wire getTechLayer] getName] eq $supply_layer} {
-          incr count
-        }
-      }
-    }
-    dict set straps [$bterm getName] $count
-  } else {
-    incr signal_count
+# LIBERTY
+# The model writer gives the supply pins as plain inputs, leaves the semicolon
+# off the area and counts only the cells in it. The supply pins become pg_pin
+# groups at the corner's voltage, and the area is the outline's. The model is
+# written last, so that make sees it only after a complete session.
+if {$mode eq "func"} {
+  set source [open $raw_model]
+  set text [read $source]
+  close $source
+  if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> voltage]} {
+    error "$raw_model has no nom_voltage"
   }
-}
-
-foreach file [concat [list $handoff/$design.lef] [lmap view $views {string cat $handoff/${design}_$view.lib}]] {
-  if {![file exists $file] || [file mtime $file] < [file mtime $database]} {
-    error "$file is missing or older than $database; write the slow corner first"
-  }
-}
-
-set top [file tempfile top_path .v]
-puts $top "module handoff_top (clk, aclk, cur_valid, rgb_valid, axi_rvalid);
-  input clk, aclk, cur_valid;
-  output rgb_valid, axi_rvalid;
-  $design u_block (.clk(clk), .aclk(aclk), .cur_valid(cur_valid), .rgb_valid(rgb_valid), .axi_rvalid(axi_rvalid));
-endmodule"
-close $top
-
-set check [file tempfile check_path .tcl]
-puts $check [list set tech_lef $tech_lef]
-puts $check [list set lef $handoff/$design.lef]
-puts $check [list set design $design]
-puts $check [list set handoff $handoff]
-puts $check [list set views $views]
-puts $check [list set top_path $top_path]
-puts $check [list set supply_layer $supply_layer]
-puts $check [list set signal_count $signal_count]
-puts $check [list set straps $straps]
-puts $check [list set core [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {double($value) / $dbu}}]]
-puts $check {
-  read_lef $tech_lef
-  read_lef $lef
-  set master [[ord::get_db] findMaster $design]
-  if {$master eq "NULL"} {
-    error "$lef has no macro $design"
-  }
-  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
-  set width  [expr {double([$master getWidth]) / $dbu}]
-  set height [expr {double([$master getHeight]) / $dbu}]
-  proc microns {box} {
-    global dbu
-    lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}
-  }
-  set faults {}
-
-  # Signal pins on the outline
-  set signals 0
-  set off_edge {}
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] in {POWER GROUND}} continue
-    incr signals
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lassign [microns $box] left bottom right upper
-        if {$left > 0 && $bottom > 0 && $right < $width && $upper < $height} {
-          lappend off_edge [$mterm getName]
-        }
-      }
+  set voltage_maps ""
+  foreach bterm [$block getBTerms] {
+    set type [$bterm getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set name [$bterm getName]
+    append voltage_maps "  voltage_map ($name, [expr {$type eq "POWER" ? $voltage : 0}]);\n"
+    set pg_pin "pg_pin(\"$name\") {\n      voltage_name : $name;\n      pg_type : primary_[string tolower $type];\n    }"
+    if {![regsub [format {pin\("%s"\) \{[^{}]*\}} $name] $text $pg_pin text]} {
+      error "$raw_model has no plain pin group for $name"
     }
   }
-  puts "LEF signal pins $signals of $signal_count, [llength $off_edge] off the outline"
-  if {$signals != $signal_count} {
-    lappend faults "$signals signal pins in the LEF, $signal_count on the block"
+  set area [format %.3f [expr {[microns [$die dx]] * [microns [$die dy]]}]]
+  if {![regsub {\n    area : [0-9.]+ *;?\n} $text "\n    area : $area;\n" text]
+      || ![regsub {(\n  nom_voltage[^\n]*\n)} $text "\\1$voltage_maps" text]} {
+    error "$raw_model has no cell area or nom_voltage line to rewrite"
   }
-  if {[llength $off_edge]} {
-    lappend faults "pins off the outline: [lrange $off_edge 0 9]"
-  }
-
-  # Supply pins on the straps
-  dict for {name count} $straps {
-    set mterm [$master findMTerm $name]
-    if {$mterm eq "NULL"} {
-      lappend faults "no supply pin $name"
-      continue
-    }
-    set rects 0
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        if {[[$box getTechLayer] getName] ne $supply_layer} {
-          lappend faults "$name has a shape on [[$box getTechLayer] getName]"
-        }
-        incr rects
-      }
-    }
-    puts "LEF $name [$mterm getSigType] $rects shapes on $supply_layer, $count straps on the block"
-    if {$rects != $count} {
-      lappend faults "$name has $rects shapes for $count straps"
-    }
-  }
-
-  # Obstructions over the core
-  set covered {}
-  foreach box [$master getObstructions] {
-    lassign [microns $box] left bottom right upper
-    lassign $core core_left core_bottom core_right core_upper
-    if {$left <= $core_left && $bottom <= $core_bottom && $right >= $core_right && $upper >= $core_upper} {
-      lappend covered [[$box getTechLayer] getName]
-    }
-  }
-  puts "LEF obstructions over the core on [lsort -unique $covered]"
-  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-    if {$layer ni $covered} {
-      lappend faults "no obstruction covers the core on $layer"
-    }
-  }
-  if {"TopMetal2" in $covered} {
-    lappend faults "TopMetal2 is obstructed"
-  }
-
-  # Models
-  define_corners {*}$views
-  foreach view $views {
-    read_liberty -corner $view $handoff/${design}_$view.lib
-  }
-  read_verilog $top_path
-  link_design handoff_top
-  create_clock -name clk  -period 8.333  [get_ports clk]
-  create_clock -name aclk -period 16.666 [get_ports aclk]
-  set_propagated_clock [all_clocks]
-  set_input_delay  0 -clock clk  [get_ports cur_valid]
-  set_output_delay 0 -clock clk  [get_ports rgb_valid]
-  set_output_delay 0 -clock aclk [get_ports axi_rvalid]
-
-  set delays {}
-  foreach view $views {
-    report_checks -scenes $view -from [get_ports cur_valid] -format full -digits 3
-    report_checks -scenes $view -to [get_ports rgb_valid] -format full -digits 3
-    report_checks -scenes $view -to [get_ports axi_rvalid] -format full -digits 3
-    set ends [find_timing_paths -scenes $view -to [get_ports rgb_valid] -path_delay max]
-    if {![llength $ends]} {
-      lappend faults "no clock-to-output arc to rgb_valid in the $view model"
-      continue
-    }
-    set arrival [get_property [lindex [get_property [lindex $ends 0] points] end] arrival]
-    puts [format "clock to output, clk to rgb_valid, %s model: %.3f ns" $view $arrival]
-    dict set delays $view $arrival
-  }
-  if {[dict exists $delays slow] && [dict exists $delays fast] && [dict get $delays fast] >= [dict get $delays slow]} {
-    lappend faults "the fast model's clock to output is not below the slow model's"
-  }
-
-  if {[llength $faults]} {
-    error "hand-off views: [join $faults {; }]"
-  }
-  puts "hand-off views read back cleanly at [join $views { and }]"
-}
-close $check
-
-try {
-  exec openroad -no_init -exit -threads $::env(THREADS) $check_path >@ stdout 2>@ stderr
-} finally {
-  file delete $check_path $top_path
+  set target [open $handoff/${design}_$corner.lib w]
+  puts -nonewline $target $text
+  close $target
+  file delete $raw_model
 }

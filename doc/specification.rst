@@ -510,6 +510,34 @@ every function and correct the planned size to about 41,000 logic cells and
 above. About 9,700 of the tie cells sit on the reset pins of flops that have
 no reset, because every flop of the kit has one.
 
+Unit placement
+~~~~~~~~~~~~~~
+
+The floorplan script places the macros and fixes the SAD column and blend
+lane slices. The placer puts the rest of the logic where its nets pull it,
+and two places in the layout look odd at first sight.
+
+The largest demosaic cluster lies on the west edge beside ``u_cur``, about
+1.4 mm from the line SRAMs. It is the demosaic input FIFO
+(``u_dem.u_fifo``, 848 flops, 768 of them entries). Every entry loads from
+the blend output, which also feeds the write-back unit on the west edge,
+while only the 24 head bits and the pop control lead into the rest of the
+demosaic. The wide write side wins, so the placer keeps the FIFO beside the
+blend. We tried a placement region that holds the FIFO and its input logic in
+the U of the line SRAMs (run place-3). It brought the FIFO to within 270 um
+of the line SRAMs, but at global route the setup slack was 0.010 ns worse,
+the wire 2.1% longer and hold repair needed 713 buffers instead of 460. We
+therefore leave the FIFO where its write side puts it.
+
+The blend lanes show only as two thin strips under the reference SRAMs,
+because only their 210 pipeline registers keep names after synthesis and
+are fixed in the slices. The logic between the stages (about 1,700 cells a
+lane) lies 150 to 300 um south of the slices, between ``u_cur``, which
+supplies the current pixels, and the configuration unit, which supplies the
+weight table and the inverse-noise entries. The 90 um band under the
+reference SRAMs cannot hold that logic as well as the reference unit's
+capture flops.
+
 Clock insertion budget
 ----------------------
 

@@ -15,6 +15,13 @@ set skew_target  0.35                  ;# ns, spread left after balancing
 set wide_gate    256
 set leaf_span    120.0                 ;# um, widest group on a leaf buffer
 
+# A leaf of eight flops on sg13g2_buf_16, with 2.5 times its radius in wire
+# and all of its load behind the path to the farthest flop, reaches 120 ps of
+# clock slew at the slow corner with 1.12 times the extracted capacitance at
+# about 215 um. Leaves are held to 200 um, which leaves 30 ps under the 150 ps
+# limit at the slow corner and more at the typical one.
+set leaf_radius  200.0                 ;# um, farthest sink from a leaf's centroid
+
 proc plain_name {object} {
   return [string map {\\ {}} [$object getName]]
 }
@@ -77,31 +84,62 @@ proc split_groups {points count} {
                  [split_groups [lrange $sorted $cut end] [expr {$count - $first}]]]
 }
 
-# Nearest-centroid reassignment of bisected groups, at most capacity each,
-# which shortens the long arms that a straight cut leaves.
+# Nearest-centroid moves between bisected groups, which shorten the long arms
+# that a straight cut leaves. A point moves only into a group with room and
+# otherwise stays, because filling groups to capacity in order of distance
+# pushes the last points into whichever group is still open, however far.
 proc refine_groups {groups capacity} {
   for {set pass 0} {$pass < 4} {incr pass} {
     set centres [lmap group $groups {centroid $group}]
-    set pairs {}
+    set moves {}
+    set index 0
     foreach group $groups {
       foreach point $group {
-        set index 0
+        lassign $point x y key
+        set own [lindex $centres $index]
+        set start [expr {abs($x - [lindex $own 0]) + abs($y - [lindex $own 1])}]
+        set nearest $start
+        set best $index
+        set other 0
         foreach centre $centres {
-          lappend pairs [list [expr {abs([lindex $point 0] - [lindex $centre 0]) + abs([lindex $point 1] - [lindex $centre 1])}] $index $point]
-          incr index
+          set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+          if {$distance < $nearest} {
+            set nearest $distance
+            set best $other
+          }
+          incr other
+        }
+        if {$best != $index} {
+          lappend moves [list [expr {$start - $nearest}] $index $best $key]
         }
       }
+      incr index
     }
-    set sizes [lrepeat [llength $groups] 0]
-    set placed {}
+
+    set sizes [lmap group $groups {llength $group}]
+    set targets {}
+    foreach move [lsort -real -decreasing -index 0 $moves] {
+      lassign $move gain from to key
+      if {[lindex $sizes $to] >= $capacity} continue
+      lset sizes $to [expr {[lindex $sizes $to] + 1}]
+      lset sizes $from [expr {[lindex $sizes $from] - 1}]
+      dict set targets $key $to
+    }
+    if {![dict size $targets]} {
+      break
+    }
+
     set next [lrepeat [llength $groups] {}]
-    foreach pair [lsort -real -index 0 $pairs] {
-      lassign $pair distance index point
-      set key [lindex $point 2]
-      if {[dict exists $placed $key] || [lindex $sizes $index] >= $capacity} continue
-      dict set placed $key 1
-      lset sizes $index [expr {[lindex $sizes $index] + 1}]
-      lset next $index end+1 $point
+    set index 0
+    foreach group $groups {
+      foreach point $group {
+        set to $index
+        if {[dict exists $targets [lindex $point 2]]} {
+          set to [dict get $targets [lindex $point 2]]
+        }
+        lset next $to end+1 $point
+      }
+      incr index
     }
     set groups [lmap group $next {if {[llength $group]} {set group} else continue}]
   }
@@ -125,36 +163,123 @@ proc centroid {points} {
   return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
 }
 
-# Tree below a driven net: sinks are split into at most clock_fanout groups,
-# each with a buffer at its centroid, until a group fits one leaf buffer.
-proc build_tree {net sinks prefix} {
-  global clock_fanout node_buffer leaf_buffer leaf_span
-  set count [llength $sinks]
+proc radius_um {points} {
+  lassign [centroid $points] x y
+  set radius 0.0
+  foreach point $points {
+    set radius [expr {max($radius, abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y))}]
+  }
+  return [expr {$radius / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# A leaf whose sinks lie on two sides of an SRAM is routed around it, since
+# the macro blocks Metal1 to Metal4, so such a group is split as if too wide.
+proc crosses_macro {points} {
+  global macro_boxes
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set x_low  [tcl::mathfunc::min {*}$xs]
+  set x_high [tcl::mathfunc::max {*}$xs]
+  set y_low  [tcl::mathfunc::min {*}$ys]
+  set y_high [tcl::mathfunc::max {*}$ys]
+  foreach box $macro_boxes {
+    lassign $box box_x_low box_y_low box_x_high box_y_high
+    if {min($x_high, $box_x_high) > max($x_low, $box_x_low) && min($y_high, $box_y_high) > max($y_low, $box_y_low)} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc fits_leaf {points} {
+  global leaf_radius
+  return [expr {[radius_um $points] <= $leaf_radius && ![crosses_macro $points]}]
+}
+
+# Leaf groups of at most clock_fanout sinks. Bisection by count cuts the sinks
+# into parts of a few leaves, and where bounded, each part takes more groups
+# until every group fits.
+proc leaf_groups {points bounded} {
+  global clock_fanout
+  set count [llength $points]
+  if {$count > $clock_fanout * $clock_fanout} {
+    set capacity $clock_fanout
+    while {$capacity * $clock_fanout < $count} {
+      set capacity [expr {$capacity * $clock_fanout}]
+    }
+    set groups {}
+    foreach part [refine_groups [split_groups $points [expr {int(ceil(double($count) / $capacity))}]] $capacity] {
+      lappend groups {*}[leaf_groups $part $bounded]
+    }
+    return $groups
+  }
+  for {set parts [expr {int(ceil(double($count) / $clock_fanout))}]} {$parts < $count} {incr parts} {
+    set groups [refine_groups [split_groups $points $parts] $clock_fanout]
+    set misfits [lmap group $groups {if {!$bounded || [fits_leaf $group]} continue else {set group}}]
+    if {![llength $misfits]} {
+      return $groups
+    }
+  }
+  return [lmap point $points {list $point}]
+}
+
+# Nodes above the leaves: leaves are split into at most clock_fanout groups,
+# each with a buffer at its centroid, until a group is a single leaf.
+proc build_nodes {net leaves prefix} {
+  global clock_fanout node_buffer leaf_buffer leaf_span leaf_count
+  set count [llength $leaves]
   if {$count <= $clock_fanout} {
+    set index 0
+    foreach leaf $leaves {
+      set group [lindex $leaf 3]
+      set master $node_buffer
+      if {[span_um $group] < $leaf_span} {
+        set master $leaf_buffer
+      }
+      set buffer [clock_buffer $master ${prefix}_$index {*}[lrange $leaf 0 1]]
+      set child [clock_net ${prefix}_$index]
+      move_loads [lmap point $group {lindex $point 2}] $child
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $child
+      incr leaf_count
+      incr index
+    }
     return
   }
   set capacity 1
   while {$capacity * $clock_fanout < $count} {
     set capacity [expr {$capacity * $clock_fanout}]
   }
-  set groups [expr {int(ceil(double($count) / $capacity))}]
-  set points [lmap iterm $sinks {concat [iterm_xy $iterm] [list $iterm]}]
   set index 0
-  foreach group [refine_groups [split_groups $points $groups] $capacity] {
+  foreach group [refine_groups [split_groups $leaves [expr {int(ceil(double($count) / $capacity))}]] $capacity] {
     lassign [centroid $group] x y
-    set master $node_buffer
-    if {[llength $group] <= $clock_fanout && [span_um $group] < $leaf_span} {
-      set master $leaf_buffer
-    }
-    set buffer [clock_buffer $master ${prefix}_$index $x $y]
+    set buffer [clock_buffer $node_buffer ${prefix}_$index $x $y]
     set child [clock_net ${prefix}_$index]
-    set loads [lmap point $group {lindex $point 2}]
-    move_loads $loads $child
+    foreach leaf $group {
+      move_loads [lmap point [lindex $leaf 3] {lindex $point 2}] $child
+    }
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $child
-    build_tree $child $loads ${prefix}_$index
+    build_nodes $child $group ${prefix}_$index
     incr index
   }
+}
+
+# Tree below a driven net. A net whose sinks fit one leaf drives them itself,
+# and every other sink sits below a leaf buffer at the same depth.
+proc build_tree {net sinks prefix {bounded 1}} {
+  set groups [leaf_groups [lmap iterm $sinks {concat [iterm_xy $iterm] [list $iterm]}] $bounded]
+  if {[llength $groups] == 1} {
+    return
+  }
+  set leaves {}
+  set index 0
+  foreach group $groups {
+    lassign [centroid $group] x y
+    lappend leaves [list [expr {int($x)}] [expr {int($y)}] $index $group]
+    incr index
+  }
+  build_nodes $net $leaves $prefix
 }
 
 proc clock_loads {net} {
@@ -219,6 +344,18 @@ set tap_xy [list [expr {([$tap_box xMin] + [$tap_box xMax]) / 2}] [expr {([$tap_
 puts [format "CTS trunk of %d stages to %.1f %.1f um" $trunk_stages [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}]]
 
 # CORE TREES
+# SRAM outlines, less the 5 um edge band that holds their clock pins
+set macro_boxes {}
+set band [expr {5 * $dbu}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] + $band}] [expr {[$box yMin] + $band}] \
+                              [expr {[$box xMax] - $band}] [expr {[$box yMax] - $band}]]
+  }
+}
+set leaf_count 0
+
 # The tap drives the root of the free flops' tree and, one level less deep,
 # the groups of clock gates and SRAMs, which have the gated trees below them.
 # Gates of over wide_gate registers, whose own trees are deepest, hang on the
@@ -241,7 +378,11 @@ move_loads $free_loads $root
 [$buffer findITerm A] connect $tap
 [$buffer findITerm X] connect $root
 build_tree $root $free_loads clk_free
-build_tree $tap $gate_loads clk_gates
+
+# Gates and SRAMs are grouped by count alone. Bounded groups would give the
+# tap more than clock_fanout loads, and their clock pins are held to no slew
+# limit of their own, while the gated trees below keep the bound.
+build_tree $tap $gate_loads clk_gates 0
 puts "CTS [llength $free_loads] free flops, [llength $gate_loads] gates and SRAMs"
 
 # GATED TREES
@@ -268,6 +409,7 @@ move_loads $loads $root
 [$buffer findITerm A] connect $aclk
 [$buffer findITerm X] connect $root
 build_tree $root $loads aclk_root
+puts "CTS $leaf_count leaf buffers within $leaf_radius um"
 
 global_connect
 detailed_placement

@@ -21,48 +21,6 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# CLOCK LEAVES
-# A few leaf nets of the tree reach flops more than 250 um from their buffer,
-# where the extracted clock slew passes 150 ps at the typical corner. Such a
-# flop gets a buffer of its own beside it, since the far flops of one leaf
-# can lie in opposite directions. Only flops are moved. Nets between tree
-# buffers are long by design, and clock gates and SRAM clock pins keep the
-# arrival that their delay buffers balanced.
-set dbu [$block getDbUnitsPerMicron]
-set leaf_limit [expr {250 * $dbu}]
-set split 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver NULL
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} continue
-  lassign [[$driver getInst] getLocation] driver_x driver_y
-  foreach iterm [$net getITerms] {
-    if {$iterm eq $driver || ![string match sg13g2_*dfrbp* [[[$iterm getInst] getMaster] getName]]} continue
-    lassign [[$iterm getInst] getLocation] x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) <= $leaf_limit} continue
-
-    # STA names carry no escapes, unlike the database's.
-    set pin [get_pins [list [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]]
-    if {[llength $pin] != 1} {
-      error "clock leaf [$net getName]: [[$iterm getInst] getName] not found in STA"
-    }
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name clk_leaf_$split -net_name clk_leaf_${split}_net
-    incr split
-  }
-}
-foreach leaf [$block getNets] {
-  if {[string match clk_leaf_* [$leaf getName]]} {
-    $leaf setSigType CLOCK
-  }
-}
-puts "ECO $split far flops given a clock buffer of their own"
-
 repair_timing -hold -hold_margin 0.06
 
 set touched {}

@@ -164,6 +164,9 @@ HANDOFF = $(FLOW_DIR)/handoff/$(DESIGN)
 
 handoff: $(HANDOFF)_typ.lib $(HANDOFF)_fast.lib $(HANDOFF)_shift.sdc
 	set -o pipefail; $${PYTHON_EXE:-python3} scripts/check_views.py $(FLOW_DIR) | tee $(FLOW_DIR)/handoff/check_views.log
+	for corner in slow typ fast; do \
+	  CORNER=$$corner FLOW_DIR=$(FLOW_DIR) sta -no_init -exit scripts/port_timing.tcl > $(FLOW_DIR)/handoff/port_timing_$$corner.txt || exit 1; \
+	done
 
 $(HANDOFF)_slow.lib: $(FLOW_DIR)/stamps/handoff.sha $(FLOW_DIR)/final/$(DESIGN).odb $(FLOW_DIR)/final/$(DESIGN).gds
 	@mkdir -p $(@D)

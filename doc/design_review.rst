@@ -170,3 +170,94 @@ was written.
        applies to that frame only. The DMA always sends every slab.
      - Bench run ``test=commit`` (the request rides on the first commit only
        and must stay pending until the frame starts)
+
+Review of the port-register change
+----------------------------------
+
+The change that registers ``wb_ready``, ``rgb_ready`` and the AXI4-Lite
+handshakes at the ports came after the RTL freeze, so it was reviewed again
+by a reader who had no part in it and had only the specification, the
+interface specification and the diff. The reader worked back-pressure,
+resets in mid-transfer and the first cycle after each reset through the RTL
+cycle by cycle, and repeated the cases in small Icarus models of the changed
+logic (the write-back unit old against new, the demosaic output stage and
+both AXI channels). No functional fault was found. The findings are places
+where the documents disagreed with the RTL or left out a rule that a
+verifier needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - After ``aresetn`` rises the readies are low at the first two edges and
+       rise at the third, so a request held valid from the release is first
+       accepted at the fourth. A checker built on "an idle port holds its
+       readies high" fails at the third edge.
+     - low
+     - The interface specification (reset release) states the edge at which
+       the readies rise and the first accepting edge.
+     - Bench runs ``test=reset_axi`` and ``test=reset_both`` (readies sampled
+       after each of the first three edges, acceptance at exactly the fourth).
+       Seen to fail with the readies one edge late and with a one-stage reset
+       synchronizer.
+   * - 16
+     - With AW and W at edge 0 and AR of the same register at edge 1, the read
+       returns the new value, while the order table said only that a read and
+       a write "in one cycle" return the old one.
+     - low
+     - The order table and the AXI4-Lite handshake section state the outcome
+       by the AR edge against the later of the AW and W edges.
+     - Bench run ``test=axi`` (seven timings of AR against AW before W, W
+       before AW and both together). Seen to fail with the read data one edge
+       late and with the write one edge late.
+   * - 17
+     - The specification still gave a port's time in the block as one wire to
+       the port register, while the ready inputs pass one gate into flops and
+       into a clock gate's enable, whose check is made at the gate's earlier
+       clock pin.
+     - low
+     - The specification (port drivers, loads and budgets) names these paths
+       as the tightest input paths of the streams.
+     - Sign-off port budgets and setup in every mode at the slow corner
+   * - 18
+     - "Every output is driven by a flop" was false for ``axi_bresp`` and
+       ``axi_rresp``, which are constant.
+     - low
+     - The interface specification names both as constant.
+     - Sign-off structure check, where both stand as allowed constant outputs
+   * - 19
+     - The interface specification said only that the streams close at once
+       on a core reset. It did not say that the beats in the output
+       registers, the spare entries and the write-back buffer are dropped, or
+       that an AXI reset drops a half-done write and a pending B or R
+       without a response.
+     - low
+     - The interface specification (reset release) states both rules and
+       that a verifier masks its stability checks and empties its expected
+       queues of a domain while its reset is asserted.
+     - Bench runs ``test=reset_core`` (reset with beats held in both output
+       registers and spare entries) and ``test=reset_axi`` (reset with a
+       pending R and half a write, with only W, and with a pending B). Seen to
+       fail with ``wb_valid``, either spare entry, ``axi_bvalid``,
+       ``axi_rvalid`` or either half of a write kept through the reset.
+   * - 20
+     - The text said that decode, write and read mux work on the captured
+       copies in the next cycle, which is wrong when AW comes before W.
+     - low
+     - The write is made one edge after the later of its two handshakes.
+     - Bench run ``test=axi``, as for finding 16
+   * - 21
+     - The spare entry of ``wb_`` now loads in every cycle that the output
+       register is full and a beat arrives, also while ``wb_ready`` is high,
+       so its 24 flops toggle at full rate. The beat it holds then is never
+       used, because the spare is marked empty.
+     - low
+     - None. The load costs power only, and gating it would put ``wb_ready``
+       back into the load enable of the spare.
+     - Sign-off power at the workload

@@ -5,8 +5,8 @@ Rana-TNR has two clocks, four pixel streams, an AXI4-Lite register port and
 the scan ports. Every port is registered at the edge of the block. An input
 reaches its first register through at most two logic gates, where buffers and
 delay cells are not counted and a clock gate counts as a register. Every
-output is driven by a flop, so no combinational path runs from an input port
-to an output port.
+output is driven by a flop, except ``axi_bresp`` and ``axi_rresp``, which are
+constant. No combinational path runs from an input port to an output port.
 
 Ports
 -----
@@ -113,11 +113,13 @@ AXI4-Lite handshakes
 --------------------
 
 The AW, W and AR channels are captured in registers when valid and ready are
-both high, and the address decode, the write and the read mux work on the
-captured copies in the next cycle. ``axi_awready``, ``axi_wready``,
+both high. The write is made from the captured AW and W one edge after the
+later of the two handshakes, and the read mux works on the captured AR one
+edge after its handshake. ``axi_awready``, ``axi_wready``,
 ``axi_arready``, ``axi_bvalid``, ``axi_rvalid`` and ``axi_rdata`` come from
 flops. ``axi_bready`` and ``axi_rready`` only select the next state of the
-B and R valids and of the readies. An idle port holds all three readies high.
+B and R valids and of the readies. An idle port holds all three readies high,
+from the third ``aclk`` edge after reset release on (see Reset release).
 
 In the table, edge 0 is the ``aclk`` edge at which the named handshake is
 made.
@@ -148,15 +150,18 @@ Case                                               Outcome
 AW before W, W before AW, both together            each is accepted when it arrives; the write
                                                    takes effect and B is sent once both are in
 a second AW or W before B is accepted              not accepted until B has been accepted
-read and write of one register in one cycle        the read returns the value before the write
+AR at or before the later of a write's AW and W    the read returns the value before the write
+AR one edge or more after that                     the read returns the written value
 AR while R is waiting for ``axi_rready``           not accepted until R has been accepted
 commit during a frame                              the set applies when the next frame starts
 two commits before a frame start                   the later set applies, a first-frame request
                                                    of either stays pending
-core reset alone                                   streams close at once; sticky bit set,
-                                                   enable cleared and committed
-AXI reset alone                                    defaults committed; the core finishes the
-                                                   frame with its old set, then stays idle
+core reset alone                                   streams close at once, see below; sticky bit
+                                                   set, enable cleared and committed
+AXI reset alone                                    a transfer in progress ends without response,
+                                                   see below; defaults committed; the core
+                                                   finishes the frame with its old set, then
+                                                   stays idle
 back-pressure on ``wb_`` or ``rgb_``               the blend stops, then both inputs stop;
                                                    nothing is lost or reordered
 both input streams valid across frame ends         the next frame waits for the drain
@@ -166,8 +171,18 @@ Reset release
 -------------
 
 Both resets are released through two-stage synchronizers. After ``aresetn``
-rises the AXI port accepts nothing at the first two ``aclk`` edges, and after
-``rst_n`` rises the streams accept nothing at the first two ``clk`` edges.
+rises the AXI readies are low at the first two ``aclk`` edges and rise at the
+third, so a request held valid from the release is first accepted at the
+fourth edge. After ``rst_n`` rises the streams accept nothing at the first two
+``clk`` edges.
+
+Asserting ``rst_n`` clears ``wb_valid`` and ``rgb_valid`` at once and drops
+the beats held in the output registers, the spare entries and the write-back
+buffer. Asserting ``aresetn`` clears the AXI readies, ``axi_bvalid`` and
+``axi_rvalid`` at once, and a half-done write, a pending B or a pending R is
+dropped without a response. A verifier masks its valid-stability checks and
+empties its expected queues of a domain while that domain's reset is
+asserted.
 After both resets together the sticky bit reads 0 and STATUS settles at
 0x0000_0004.
 

@@ -674,10 +674,15 @@ RGB            clk    4.2          3.88
 AXI4-Lite      aclk   7.5          8.67
 =============  =====  ===========  =============
 
-Every port is registered at the edge, so the time in the block holds one wire
-between the pin and the port register, the register's setup or
-clock-to-output, and the distance of its clock arrival from the mean (up to
-the 0.6 ns skew).
+Every port is registered at the edge, so the time in the block holds the
+wire between the pin and the port register, at most two gates, the
+register's setup or clock-to-output, and the distance of its clock arrival
+from the mean (up to the 0.6 ns skew). The ready inputs ``wb_ready`` and
+``rgb_ready`` pass one AND-OR gate into a few flops and into the enable of a
+clock gate. A clock gate's enable is checked at the gate's own clock pin,
+which sees the edge earlier than the flops behind it, so these are the
+tightest input paths of the streams, and the sign-off port budgets time
+them.
 
 Every data input is driven by ``sg13g2_buf_4``. It stands for the output
 buffer of the neighboring block (the DMA, the display pipeline or the AXI

@@ -233,7 +233,8 @@ def case_search():
     # 0..15, so the quad sum keeps the designed luma and the search sees
     # exact SADs while the blend still sees small differences.
     before = np.full((TILE * height // 2, TILE * width // 2), level, dtype=np.int64)
-    before[4:12, 4:12] = rng.integers(0, 256, (8, 8))
+    before[3:12, 4:12] = rng.integers(0, 150, 8) + np.arange(9)[:, None]
+    before[2, 4:12] = 250
     before[0:12, 28:44] = level + 40 * (np.arange(28, 44) % 2)
     before[12:24, 28:48] = rng.integers(0, 256, (12, 20))
     before[22, 22] = level + 20
@@ -267,6 +268,12 @@ def case_search():
     # textured tiles with their own vectors
     moved(2, 4, -3, -2)
     moved(2, 5, -2, -3)
+
+    # Only offsets with dy = 4 and dx >= -3 read the right half of window
+    # row 15. Tile (0, 0) moves by (4, 4) from columns of random level that
+    # rise by one a row under a bright row 2, so (4, 3) trails by a SAD of
+    # 64, and a search that kept window row 6 in that half picks (4, 3).
+    moved(0, 0, 4, 4)
 
     def raw(luma_map):
         quads = np.kron(luma_map, np.ones((2, 2), dtype=np.int64))
@@ -411,6 +418,29 @@ def mirrored_reads(result):
     return counts
 
 
+def last_row_dependents(results, frames):
+    """Tiles whose final vector changes when the right half of window row 15
+    still holds window row 6."""
+    found = []
+    for previous, result, current in zip(results, results[1:], frames[1:]):
+        settings = result.settings
+        if settings.first_frame:
+            continue
+        slabs = model.mirrored_slabs(previous.filtered, settings.width, settings.height)
+        finals = {(rec.row, rec.column): model.offset_number(*rec.final) for rec in result.tiles}
+        for rec in result.tiles:
+            window = model.luma(np.hstack([slabs[rec.row][rec.column], slabs[rec.row][rec.column + 1]]))
+            window[15, 8:16] = window[6, 8:16]
+            block = model.luma(model.tile_pixels(current, rec.row, rec.column))
+            sads = model.full_search(block, window)
+            left = finals.get((rec.row, rec.column - 1))
+            upper = finals.get((rec.row - 1, rec.column))
+            final = model.smooth(sads, model.find_winner(sads), left, upper, settings.threshold)
+            if model.offset_of(final) != rec.final:
+                found.append(rec)
+    return found
+
+
 def check_coverage(name, results, frames):
     """Fail when a case no longer shows what it was built for."""
     tiles = {(rec.frame, rec.row, rec.column): rec for result in results for rec in result.tiles}
@@ -439,6 +469,8 @@ def check_coverage(name, results, frames):
         ]
         if not striped:
             problems.append("no tile with every offset of dy = 0 tied at 512")
+        if not last_row_dependents(results, frames):
+            problems.append("no tile whose vector needs the right half of window row 15")
 
     if name == "edges":
         width, height = results[0].settings.width, results[0].settings.height

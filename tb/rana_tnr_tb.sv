@@ -755,12 +755,38 @@ module rana_tnr_tb;
     if (live) axi_check();
   end
 
-  // The master drops its requests as soon as its reset is asserted.
+  // The master drops its requests as soon as its reset is asserted. Port
+  // flops of either domain clear at once, well before the next clock edge.
   always @(negedge aresetn) begin
     if (live) begin
       axi_awvalid = 1'b0;
       axi_wvalid = 1'b0;
       axi_arvalid = 1'b0;
+      #(0.2);
+      if (!aresetn && (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid))
+        fail("an AXI ready or valid stays high after aresetn fell");
+    end
+  end
+
+  always @(negedge rst_n) begin
+    if (live) begin
+      #(0.2);
+      if (!rst_n && (cur_ready || ref_ready || wb_valid || rgb_valid))
+        fail("a stream ready or valid stays high after rst_n fell");
+    end
+  end
+
+  // The two-stage release keeps the readies low at the first two aclk edges,
+  // and all three rise at the third.
+  always @(posedge aresetn) begin
+    if (live) begin
+      for (int edge_number = 1; edge_number <= 3; edge_number++) begin
+        @(posedge aclk);
+        #(DRIVE_NS);
+        if (aresetn && {axi_awready, axi_wready, axi_arready} != (edge_number == 3 ? 3'b111 : 3'b000))
+          fail($sformatf("AXI readies (AW, W, AR) are %b%b%b after aclk edge %0d of the reset release",
+                         axi_awready, axi_wready, axi_arready, edge_number));
+      end
     end
   end
 
@@ -897,15 +923,17 @@ module rana_tnr_tb;
       1: begin
         send_aw(addr);
         if (aw_wait != NONE) begin
-          repeat (gap) axi_align();
-          send_w(data, strb);
+          repeat (gap) if (aresetn) axi_align();
+          if (aresetn) send_w(data, strb);
+          else w_wait = NONE;
         end
       end
       default: begin
         send_w(data, strb);
         if (w_wait != NONE) begin
-          repeat (gap) axi_align();
-          send_aw(addr);
+          repeat (gap) if (aresetn) axi_align();
+          if (aresetn) send_aw(addr);
+          else aw_wait = NONE;
         end
       end
     endcase
@@ -1270,28 +1298,31 @@ module rana_tnr_tb;
     closed_in = 1'b0;
   endtask
 
-  // The two-stage release keeps every AXI port closed at the first two edges.
-  task automatic check_release_wait(input string what);
-    if (ar_wait < 2 || aw_wait < 2 || w_wait < 2)
-      fail($sformatf("%s accepted %0d, %0d and %0d aclk edges after the reset ended (AR, AW, W), at least 2 expected",
-                     what, ar_wait, aw_wait, w_wait));
+  // A request held valid from the release is accepted at the fourth aclk edge.
+  task automatic check_release_wait(input string what, input bit write, input bit read);
+    if ((write && (aw_wait != 3 || w_wait != 3)) || (read && ar_wait != 3))
+      fail($sformatf("%s: AW, W and AR accepted at aclk edges %0d, %0d and %0d after the reset ended, edge 4 expected",
+                     what, aw_wait + 1, w_wait + 1, ar_wait + 1));
   endtask
 
-  // an access in the first AXI cycle after the reset ends
-  task automatic first_access_after_axi_reset(output bit threshold_written);
+  localparam int HOLD_BOTH  = 0;
+  localparam int HOLD_WRITE = 1;
+  localparam int HOLD_READ  = 2;
+
+  // a write, a read or both held from the end of the AXI reset, then the other
+  task automatic first_access_after_axi_reset(input int held, output bit threshold_written);
     logic [31:0] value;
     logic [31:0] threshold;
-    bit ok;
     threshold = 32'(pick(TEST_RANDOM, 0, 16383));
+    value = '0;
     fork
-      begin
-        send_ar(ADDR_FRAME_SIZE);
-        take_r(0, value, ok);
-      end
-      axi_write(ADDR_THRESHOLD, threshold, 4'hF, 0, 0, 0);
+      if (held != HOLD_READ) axi_write(ADDR_THRESHOLD, threshold, 4'hF, 0, 0, 0);
+      if (held != HOLD_WRITE) axi_read(ADDR_FRAME_SIZE, value, 0);
     join
-    check_release_wait("an access right after the AXI reset");
-    if (!ok || value !== 32'h0044_0078)
+    check_release_wait("access right after the AXI reset", held != HOLD_READ, held != HOLD_WRITE);
+    if (held == HOLD_READ) axi_write(ADDR_THRESHOLD, threshold, 4'hF, 0, 0, 0);
+    if (held == HOLD_WRITE) axi_read(ADDR_FRAME_SIZE, value, 0);
+    if (value !== 32'h0044_0078)
       fail($sformatf("FRAME_SIZE read right after the AXI reset gives %08h", value));
     reg_read(ADDR_THRESHOLD, value);
     if (value !== threshold)
@@ -1307,8 +1338,8 @@ module rana_tnr_tb;
     bit ok;
     send_ar(ADDR_STATUS);
     take_r(0, value, ok);
-    if (!ok || ar_wait < 2)
-      fail($sformatf("%s: STATUS read accepted %0d aclk edges after the reset ended, at least 2 expected", when, ar_wait));
+    if (!ok || ar_wait != 3)
+      fail($sformatf("%s: STATUS read accepted at aclk edge %0d after the reset ended, edge 4 expected", when, ar_wait + 1));
     else if ((value & 32'hFFFF_0004) != 32'h0)
       fail($sformatf("%s: STATUS read at the first open edge gives %08h, core bits at their reset value expected", when, value));
     wait_status(STATUS_IDLE, STATUS_IDLE, {when, ", engine idle"}, value);
@@ -1517,12 +1548,15 @@ module rana_tnr_tb;
     recover_core_reset(1'b1);
     run_pass("small after core reset in frame 1", 1'b0);
 
-    // minimum length with the write-back stream stalled
-    set_pattern(100, 0, 1, 40, 4, 100, 0, 60);
-    run_to_beat("core reset at minimum length, outputs stalled", 0, 256 + pick(TEST_RANDOM, 0, 127));
+    // minimum length with beats held in both output registers and spare entries
+    run_to_beat("core reset at minimum length, outputs held", 0, 256 + pick(TEST_RANDOM, 0, 127));
+    set_pattern(100, 0, 1, 0, 0, 0, 0, 1);
+    arm({pass_label, ", both outputs held"}, 4000);
+    while (!(wb_valid && rgb_valid)) @(posedge clk);
+    repeat (16) @(posedge clk);
     pulse_reset(1'b1, 1'b0, RESET_MIN_NS);
-    recover_core_reset(1'b1);
     set_pattern(100, 0, 1, 100, 0, 100, 0, 1);
+    recover_core_reset(1'b1);
     run_pass("small after core reset at minimum length", 1'b0);
 
     // while idle
@@ -1540,7 +1574,7 @@ module rana_tnr_tb;
     set_pattern(100, 0, 1, 100, 0, 100, 0, 1);
     power_on(1'b0);
 
-    // mid-tile with a read waiting for axi_rready
+    // mid-tile with R waiting for axi_rready and a write whose W is not yet sent
     run_to_beat("AXI reset in frame 0", 0, 128 + pick(TEST_RANDOM, 10, 110));
     close_after_frame = 0;
     fork
@@ -1548,25 +1582,43 @@ module rana_tnr_tb;
         logic [31:0] value;
         axi_read(ADDR_THRESHOLD, value, 200);
       end
+      axi_write(ADDR_THRESHOLD, 32'h0000_2AAA, 4'hF, 1, 200, 0);
       begin
         repeat (4) @(posedge aclk);
         #(pick(TEST_RANDOM, 0, 16000) * 0.001);
         pulse_reset(1'b0, 1'b1, RESET_MIN_NS + pick(TEST_RANDOM, 0, 300));
       end
     join
-    first_access_after_axi_reset(threshold_written);
+    first_access_after_axi_reset(HOLD_WRITE, threshold_written);
     recover_axi_reset(0, threshold_written);
     run_pass("small after AXI reset in frame 0", 1'b0);
 
-    // minimum length in the last frame, while its outputs are stalled
+    // minimum length in the last frame with its outputs stalled and a write whose AW is not yet sent
     set_pattern(100, 0, 1, 60, 2, 60, 2, 80);
     run_to_beat("AXI reset at minimum length in frame 1", 1, pick(TEST_RANDOM, 100, 400));
     close_after_frame = 1;
-    pulse_reset(1'b0, 1'b1, RESET_MIN_NS);
-    first_access_after_axi_reset(threshold_written);
+    fork
+      axi_write(ADDR_THRESHOLD, 32'h0000_1555, 4'hF, 2, 200, 0);
+      begin
+        repeat (3) @(posedge aclk);
+        pulse_reset(1'b0, 1'b1, RESET_MIN_NS);
+      end
+    join
+    first_access_after_axi_reset(HOLD_READ, threshold_written);
     recover_axi_reset(1, threshold_written);
     set_pattern(100, 0, 1, 100, 0, 100, 0, 1);
     run_pass("small after AXI reset at minimum length", 1'b0);
+
+    // idle with B waiting for axi_bready
+    pass_label = "AXI reset with B waiting";
+    fork
+      axi_write(ADDR_THRESHOLD, 32'h0000_0ABC, 4'hF, 0, 0, 200);
+      begin
+        repeat (4) @(posedge aclk);
+        pulse_reset(1'b0, 1'b1, RESET_MIN_NS);
+      end
+    join
+    first_access_after_axi_reset(HOLD_BOTH, threshold_written);
   endtask
 
   task automatic test_reset_both();
@@ -1587,7 +1639,7 @@ module rana_tnr_tb;
       end
       axi_write(ADDR_WEIGHT0 + 12'h4, 32'h1234_5678, 4'hF, 0, 0, 0);
     join
-    check_release_wait("an access right after both resets");
+    check_release_wait("access right after both resets", 1'b1, 1'b1);
     if (value !== 32'h1010_1010) fail($sformatf("INV_NOISE read right after both resets gives %08h", value));
     reg_read(ADDR_WEIGHT0 + 12'h4, value);
     if (value !== (32'h1234_5678 & 32'h7F7F_7F7F)) fail($sformatf("WEIGHT1 written right after both resets reads %08h", value));
@@ -1632,7 +1684,7 @@ module rana_tnr_tb;
           end
         join
         if (axi) begin
-          first_access_after_axi_reset(threshold_written);
+          first_access_after_axi_reset(HOLD_BOTH, threshold_written);
           recover_axi_reset(0, threshold_written);
         end else begin
           recover_core_reset(1'b1);
@@ -1646,43 +1698,49 @@ module rana_tnr_tb;
     logic [31:0] value;
     logic [31:0] old;
     logic [31:0] data;
+    logic [31:0] expected;
+    int          request_edges [7][3];
+    real         write_time;
+    int          read_edge;
     bit ok;
     bit ok_second;
 
-    // read and write of THRESHOLD presented in one cycle
-    for (int variant = 0; variant < 2; variant++) begin
+    // AR accepted before, with or after the later of AW and W, in either order
+    request_edges = '{'{0, 0, 0}, '{0, 1, 1}, '{1, 0, 1}, '{0, 2, 1}, '{2, 0, 1}, '{0, 1, 2}, '{1, 0, 2}};
+    for (int n = 0; n < 7; n++) begin
       old = reg_model[ADDR_THRESHOLD[5:2]];
-      data = 32'(pick(TEST_RANDOM, 0, 16383));
+      data = {18'h0, old[13:0] ^ 14'(pick(TEST_RANDOM, 1, 16383))};
       axi_align();
-      if (variant == 1) begin
-        fork
+      fork
+        begin
+          repeat (request_edges[n][0]) axi_align();
           send_aw(ADDR_THRESHOLD);
-          begin
-            axi_align();
-            fork
-              send_w(data, 4'hF);
-              send_ar(ADDR_THRESHOLD);
-            join
-          end
-        join
-      end else begin
-        fork
-          send_aw(ADDR_THRESHOLD);
+        end
+        begin
+          repeat (request_edges[n][1]) axi_align();
           send_w(data, 4'hF);
+        end
+        begin
+          repeat (request_edges[n][2]) axi_align();
           send_ar(ADDR_THRESHOLD);
-        join
-      end
+        end
+      join
       fork
         take_b(0, ok);
         take_r(0, value, ok_second);
       join
       reg_model[ADDR_THRESHOLD[5:2]] = data;
-      if (ar_done_time != ((aw_done_time > w_done_time) ? aw_done_time : w_done_time))
-        fail($sformatf("read and write of one register were not accepted in one cycle (variant %0d), the collision was not tested", variant));
-      else if (value !== old)
-        fail($sformatf("read in the cycle of a write returned %08h, expected the old value %08h", value, old));
-      check_reg(ADDR_THRESHOLD, "after the read and write collision");
+      write_time = (aw_done_time > w_done_time) ? aw_done_time : w_done_time;
+      read_edge = int'((ar_done_time - write_time) / ACLK_NS);
+      expected = (read_edge > 0) ? data : old;
+      if (read_edge != request_edges[n][2] - ((request_edges[n][0] > request_edges[n][1]) ? request_edges[n][0] : request_edges[n][1]))
+        fail($sformatf("requests at edges %0d, %0d and %0d (AW, W, AR) were not accepted as sent",
+                       request_edges[n][0], request_edges[n][1], request_edges[n][2]));
+      else if (value !== expected)
+        fail($sformatf("AR accepted %0d aclk edges from the later of AW and W (AW at %0d, W at %0d) reads %08h, expected %08h",
+                       read_edge, request_edges[n][0], request_edges[n][1], value, expected));
     end
+    check_reg(ADDR_THRESHOLD, "after the reads around a write");
 
     // a second AW and W while B waits for axi_bready
     axi_align();
@@ -1831,7 +1889,7 @@ module rana_tnr_tb;
     pulse_reset(1'b0, 1'b1, RESET_MIN_NS);
     begin
       bit threshold_written;
-      first_access_after_axi_reset(threshold_written);
+      first_access_after_axi_reset(HOLD_BOTH, threshold_written);
       check_defaults("after AXI reset", 1'b1, 1'b0);
     end
 

@@ -534,6 +534,7 @@ estimate_parasitics -placement
 # TIMING REPAIR
 repair_design
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
+source [file join [file dirname [info script]] sram_branches.tcl]
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose

@@ -24,6 +24,7 @@ global_route -congestion_iterations 50 -congestion_report_file $flow_dir/grt/con
 estimate_parasitics -global_routing
 repair_design -slew_margin 40 -cap_margin 50 -max_wire_length 400
 repair_timing -setup -setup_margin 0.15 -repair_tns 100
+source [file join [file dirname [info script]] sram_branches.tcl]
 repair_timing -hold -hold_margin 0.1
 global_route -start_incremental
 detailed_placement

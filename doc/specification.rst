@@ -583,8 +583,16 @@ derate on the unshared clock path, 2 x 5% of 1.6   -0.16
 slack before wire                                  0.78
 =================================================  ======
 
-About 0.8 ns is left, which the capture flop beside the pins keeps because its
-wire from ``A_DOUT`` is short. The SRAM clock needs no early offset.
+About 0.8 ns is left for the wire from ``A_DOUT`` to the capture flop. The
+SRAM clock needs no early offset.
+
+The placer does not keep every capture flop beside the pins. In run
+signoff-5, 60 of the 432 SRAM outputs reached a flop more than 150 um away,
+and one net reached 75 fF against the macro's 64 fF limit. The ECO
+therefore gives each such output a buffer beside the pin
+(``flow/sram_outputs.tcl``). The lower pins of ``u_line2`` face the channel
+beside ``u_line1``, where the halos leave no rows, so their nets run about
+200 um before the first cell and keep the least margin to the limit.
 
 SRAM hold
 ~~~~~~~~~
@@ -849,5 +857,7 @@ After the freeze, the port check (``make port_check``) gave the one reason
 for a change so far: ``wb_ready``, ``rgb_ready`` and the AXI inputs passed 3
 to 10 gates before their first register. The change prepares both outcomes of
 each handshake from registers and lets the input pick one, and registers the
-AXI read address ahead of the read mux. It had a second design review
-(design review document, second review).
+AXI read address ahead of the read mux. It was made at commit ``8b9cef6``
+and had a review of its own (Rana-TNR design review, "Review of the
+port-register change"). The final sign-off run (run signoff-5) is of that
+RTL.

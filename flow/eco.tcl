@@ -22,6 +22,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 source [file join [file dirname [info script]] sram_branches.tcl]
+source [file join [file dirname [info script]] sram_outputs.tcl]
 repair_timing -hold -hold_margin 0.06
 
 set touched {}

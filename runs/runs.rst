@@ -22,4 +22,5 @@ place-3        c506d2f global rt  +0.140     0.000     +0.082  0         n/a  23
 cts-1          c757aaa GDS        +0.026     0.000     +0.065  0         0    2316.5x1447.7   cts-1
 sram-1         2a21c55 GDS        +0.097     0.000     +0.050  0         0    2316.5x1447.7   sram-1
 signoff-5      2a21c55 sign-off   +0.191     0.000     +0.060  0         0    2316.5x1447.7   signoff-5
+signoff-6      fa12ca8 sign-off   +0.191     0.000     +0.060  0         0    2316.5x1447.7   signoff-6
 =============  ======  =========  =========  ========  ======  ========  ===  ==============  ============

@@ -4,118 +4,228 @@ Rana-TNR integration notes
 ``rana_tnr`` is one flat hard macro on IHP SG13G2 with eight SRAMs, closed at
 the slow corner (1.08 V, 125 C) with OCV for ``clk`` at 120 MHz and ``aclk``
 at 60 MHz, and checked for hold at the fast corner too. Ports and registers
-are in the Rana-TNR interface specification, and the figures below are
-derived in the Rana-TNR specification.
+are in the Rana-TNR interface specification, and the sizes and budgets are
+derived in the Rana-TNR specification. Every figure below comes from run
+signoff-6 (commit ``fa12ca8``) unless its row names another run.
 
 Outline and pins
 ----------------
 
-The block is a 1.6:1 rectangle with its long edges north and south. The core
-is sized from the synthesized netlist at 53% starting utilization, about
-2,180 x 1,360 um by estimate, and the LEF carries the final outline. Every
-port is registered next to its pin.
+The block is 2352.96 x 1470.42 um (3.46 mm2), a 1.6:1 rectangle with its
+long edges north and south. The core is 2316.48 x 1447.74 um. Every port
+is registered next to its pin: an input reaches its first register through
+at most two gates, and every output except the two constant AXI responses
+comes from a flop. Pins are 0.3 um wide and 1 um deep.
 
-=================  ===============================================  =======
-Edge               Ports                                            Layer
-=================  ===============================================  =======
-west               ``cur_*``, ``ref_*``, ``wb_*`` (DMA streams),    Metal3
-                   below ``u_cur``
-east               ``rgb_*``, above ``u_line2``                     Metal3
-south-west corner  ``clk``, ``rst_n``                               Metal2
-south              ``scan_*``, ``aclk``, ``aresetn``, ``axi_*``     Metal2
-=================  ===============================================  =======
+.. include:: pin_map.rst
 
 Power and routing
 -----------------
 
 VDD and VSS are pins on the block's vertical TopMetal1 straps, 4.0 um wide,
-with each net repeating every 40 um (``flow/pdn.tcl``). The chip's horizontal
-TopMetal2 straps cross them and connect at every crossing. We assume chip
-straps 10 um wide, with VDD and VSS alternating and each net repeating every
-100 um, the first VDD strap centred 30 um and the first VSS strap 80 um above
-the core's lower edge. The sign-off feeds each rail only at those crossings
-(``scripts/power_sources.tcl`` writes the points from the routed straps), so
-a coarser chip grid needs the drop measured again. Our static IR-drop limit
-of 3% per rail is counted from the TopMetal1 pins, so the chip's own drop
-down to those pins adds to it and must be budgeted at chip level.
-Signals use Metal1 to Metal5 only, and TopMetal2 stays with the chip over the
-whole block.
+with each net repeating every 40 um. The chip's horizontal TopMetal2 straps
+cross them and connect at every crossing. We assume chip straps 10 um wide,
+VDD and VSS alternating, each net repeating every 100 um, the first VDD strap
+centred 30 um and the first VSS strap 80 um above the core's lower edge. The
+sign-off feeds each rail only at those crossings (``scripts/power_sources.tcl``
+writes the points from the routed straps), so a coarser chip grid needs the
+drop measured again.
+
+The static IR-drop limit is 3% per rail in all. The block's own drop, from
+the TopMetal1 pins down to the cells at the workload's power, is 0.041%
+(0.50 mV) of the supply. We ask the chip to keep its own drop down to the
+block's pins within 2.5%, which leaves 0.5% to the block, 12 times what it
+uses. Signals use Metal1 to Metal5 only, and TopMetal2 stays free over the whole
+block.
 
 Clocks and resets
 -----------------
 
-========  =========  =================================================  ==========
-Clock     Period     Insertion delay                                    Skew
-========  =========  =================================================  ==========
-``clk``   8.333 ns   at most 2.7 ns to every flop and SRAM clock pin    0.6 ns
-``aclk``  16.666 ns  as in the Liberty models, not balanced to ``clk``
-========  =========  =================================================  ==========
-
 The chip balances the DMA and the display pipeline against the mean ``clk``
-insertion of the block, which the Liberty models carry as measured on the
-routed database. ``aclk`` is asynchronous to ``clk``.
+insertion of the block. Insertion is measured from the clock pin to every
+flop and SRAM clock pin on the routed database with extracted parasitics
+(``make clock_check``, with ``CLOCK_CORNER=fast`` for the fast corner).
+
+=========  =========  ======  =========  =========  =========  ========
+Clock      Period     Corner  Min (ns)   Mean (ns)  Max (ns)   Skew
+=========  =========  ======  =========  =========  =========  ========
+``clk``    8.333 ns   slow    1.761      1.923      2.191      0.430
+``clk``    8.333 ns   fast    0.841      0.927      1.104      0.263
+``aclk``   16.666 ns  slow    0.726      0.980      1.043
+``aclk``   16.666 ns  fast    0.343      0.454      0.487
+=========  =========  ======  =========  =========  =========  ========
+
+The ``clk`` limits are 2.7 ns of insertion and 0.6 ns of skew at the slow
+corner. ``aclk`` is asynchronous to ``clk`` and is not balanced to it.
+Of the 10,390 flops, 8,224 (79.2%) sit behind a clock gate.
 
 ``rst_n`` and ``aresetn`` are active low, asserted asynchronously and
-released through synchronizers inside the block. Either may be asserted
-alone. Each must be held for at least 8 ``aclk`` periods (133 ns).
+released through two-stage synchronizers inside the block. Either may be
+asserted alone. The sequence at power-up is:
 
-Port budgets
-------------
+1. Start both clocks, and hold both resets low for at least 8 ``aclk``
+   periods (133 ns), which covers both synchronizers and every handshake
+   between the clocks.
+2. Release both resets, in either order. The AXI readies rise at the third
+   ``aclk`` edge after ``aresetn`` rises, and the streams accept nothing at the
+   first two ``clk`` edges after ``rst_n`` rises.
+3. Write the frame size and the settings, write CTRL with enable and the
+   first-frame request, and write COMMIT. The DMA then starts at a frame start.
 
-Budgets are the time outside the block, counted from the mean arrival of the
-port's clock. Each data input is modelled as driven by ``sg13g2_buf_4`` and
-each output as loaded by 10 fF, one register input and a short wire.
+A core reset alone sets the sticky bit of STATUS and clears enable. Software
+clears the sticky bit, enables and commits again, and the DMA restarts at a
+frame start with the first-frame flag set. An AXI reset alone commits the
+defaults, and the core finishes the frame in progress and then stays idle.
 
-===============================  ======  ===========
-Interface                        Clock   Budget (ns)
-===============================  ======  ===========
-``cur_*``, ``ref_*``, ``wb_*``   clk     3.3
-``rgb_*``                        clk     4.2
-``axi_*``                        aclk    7.5
-``scan_in``, ``scan_out``        both    10 in shift
-===============================  ======  ===========
+Port timing
+-----------
+
+The Liberty models of the block time every port from the clock edge at the
+block's ``clk`` or ``aclk`` pin, and their arcs include the block's clock
+insertion. At chip level the block's clocks must therefore be timed with
+their edges at those pins and no further latency added for the block. Note
+that OpenSTA shifts every arc by the model's clock tree delay when the clock
+is ideal, so we propagate the clocks instead, which with no tree in front of
+the block puts the edge at the pin.
+
+Counted from that edge, the chip must give each interface the following.
+The input times include the clock uncertainty, and the output times are the
+models' clock to output into 10 fF. Latest arrival and latest valid are
+taken at the slow corner. The input hold is also the slow corner's, which is
+the larger, and the output hold is the fast corner's. Inputs are driven by
+``sg13g2_buf_4`` as in the budgets.
+
+===========  =====  ===============  ===============  ==============  ===============
+Interface    Clock  Input arrives    Input held for   Output valid    Output holds
+                    by (ns)          at least (ns)    by (ns)         at least (ns)
+===========  =====  ===============  ===============  ==============  ===============
+DMA streams  clk    7.981            0.870            3.031           1.041
+RGB          clk    7.468            0.822            2.888           1.138
+AXI4-Lite    aclk   15.863           0.608            2.122           0.600
+===========  =====  ===============  ===============  ==============  ===============
+
+The table below holds the same views to the specification's budgets, with
+setup at the slow corner and hold at the fast corner
+(``build/flow/handoff/port_timing_slow.txt`` and ``port_timing_fast.txt``).
+The model column gives the setup or hold time of an input and the clock to
+output of an output, and the port is the one that sets it.
+
+===========  ===  ======  =====  =====  ==============  ======  =====  ===============
+Interface    Dir  Budget  Setup  Model  Port            Hold    Model  Port
+                  (ns)    slack  (ns)                   slack   (ns)
+                          (ns)                          (ns)
+===========  ===  ======  =====  =====  ==============  ======  =====  ===============
+DMA streams  in   3.3     4.677  0.102  wb_ready        -0.497  0.448  ref_data[38]
+DMA streams  out  3.3     1.752  3.031  cur_ready       0.991   1.041  wb_data[21]
+RGB          in   4.2     3.263  0.615  rgb_ready       -0.458  0.409  rgb_ready
+RGB          out  4.2     0.994  2.889  rgb_data[63]    1.088   1.138  rgb_data[26]
+AXI4-Lite    in   7.5     8.359  0.303  axi_wdata[13]   -0.326  0.279  axi_awaddr[11]
+AXI4-Lite    out  7.5     6.544  2.122  axi_awready     0.550   0.600  axi_arready
+===========  ===  ======  =====  =====  ==============  ======  =====  ===============
+
+Every input reaches a register through at most two gates, so the setup times
+of the inputs are small. Every input group misses hold with a minimum input
+delay of 0 ns, because the hold times carry the clock insertion of the
+block's registers. At the slow corner the misses are larger (-0.916 ns on
+``ref_data[21]``).
+
+The scan ports are timed in the functional mode only, at a quarter of their
+clock's period as in the block's functional constraints, and meet setup by
+at least 1.544 ns. Their inputs need hold times like the data inputs (0.980
+ns on ``scan_in[1]`` at the slow corner). Both resets are bounded to one
+core period and meet it by more than 7.9 ns at every corner. The AXI
+protection bits, the two low address bits and both response codes have no
+arcs, and ``scan_en`` and ``scan_mode`` are held at 0. The check can be
+rerun for one corner with ``CORNER=slow FLOW_DIR=build/flow sta -no_init
+-exit scripts/port_timing.tcl``, and it fails on a missing view, a port
+without an arc or a port without a budget.
+
+The block's own sign-off counts the same budgets from the mean clock arrival
+at its registers, which is 1.923 ns for ``clk`` and 0.980 ns for ``aclk`` at
+the slow corner and 0.927 ns and 0.454 ns at the fast corner. Counted from
+the pin, the chip therefore loses that insertion on output setup and input
+hold, and gains it on input setup and output hold. A chip that balances the
+neighbors' clocks to the block's mean insertion, as planned under "Clocks
+and resets", gets the block's sign-off margins back. A chip that balances
+to the block's pins must close the input hold times above in its own hold
+repair, and keeps only the setup slack shown on the outputs.
+
+Write-back buffer of the DMA
+----------------------------
+
+The last filtered beat of a tile leaves ``wb_data`` within 300 cycles of the
+tile's last raw beat when ``wb_ready`` stays high. The sign-off bench of
+run signoff-6 measured 272 cycles at ``SAD_COLUMNS`` 6, and
+``tb/sim_sad_columns.sh`` on the same commit measured 232 at 9. At one tile
+every 128 cycles the DMA therefore has the write-back of a tile still running while it sends the next
+two tiles and part of the third: it keeps the frame-store addresses of up to
+four tiles in flight (three at the measured latency), and its write-back
+buffer drains one 24-bit beat a cycle on average. When the DMA holds
+``wb_ready`` low, the block keeps up to 34 beats (the 32-entry write-back
+buffer, the output register and its spare entry) before the blend stops, and
+then the input streams stop. Nothing is lost, so the DMA's buffer can be as
+small as its own write latency needs.
 
 Scan
 ----
 
 Full scan uses 8 chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6
-hold the core flops on ``clk``, and chain 7 holds the AXI-domain flops on
-``aclk``. No chain crosses a clock domain, so there are no lockup latches.
-Shift runs at 25 MHz with both clocks at 40 ns. ``scan_mode`` and
-``scan_en`` are held static, both at 1 in shift and at 0 in the functional
-mode. With ``scan_mode`` high the reset synchronizers are bypassed, so the
-tester drives ``rst_n`` and ``aresetn`` directly.
+hold the core flops on ``clk`` (1,416 or 1,417 flops each), and chain 7 holds
+the 477 AXI-domain flops on ``aclk``. No chain crosses a clock domain,
+so there are no lockup latches. Shift runs at 25 MHz with both clocks at
+40 ns. ``scan_mode`` and ``scan_en`` are held static, both at 1 in shift and
+at 0 in the functional mode. With ``scan_mode`` high the reset synchronizers
+are bypassed, so the tester drives ``rst_n`` and ``aresetn`` directly. The
+clock gates pass the clock while ``scan_en`` is high. A shift simulation of
+the final netlist moves a pattern through every chain (``make scan_shift``).
+
+SRAMs
+-----
+
+The eight SRAMs are the kit's single-port macros. Their ``A_DLY`` pins are
+tied high as the kit's datasheet asks, the BIST ports are tied off and the
+bit masks are all ones. The kit's SRAM timing model ignores ``A_DLY``, so
+the SRAM timing holds for the tied value only as far as the characterized
+Liberty does. The timing and power of the SRAMs rest on the kit's
+characterized Liberty at the slow, typical and fast corners, not on
+estimates. Their fast corner is at 1.32 V and -55 C, while the cells' fast
+corner is at -40 C. DRC and LVS treat the SRAMs as the kit's black boxes, so
+nothing inside them was checked, and the IR drop counts their current at
+their supply pins only.
 
 Hand-off views
 --------------
 
-============  ======================================================  ==================================
-View          Contents                                                File in ``build/flow/handoff/``
-============  ======================================================  ==================================
-GDS           layout of the block with its SRAMs                      ``rana_tnr.gds``
-LEF           outline, signal pins, TopMetal1 supply pins and         ``rana_tnr.lef``
-              obstructions on Metal1 to Metal5 and TopMetal1
-Liberty       timing model of the block, one for each corner          ``rana_tnr_slow.lib``,
-                                                                      ``rana_tnr_fast.lib``
-netlist       Verilog after scan insertion and hold repair, and a     ``rana_tnr.v``, ``rana_tnr.pg.v``
-              copy with supply pins
-SPEF          extracted parasitics of the routed block                ``rana_tnr_slow.spef``,
-                                                                      ``rana_tnr_fast.spef``
-SDC           ``func`` mode, written after the tree with propagated   ``rana_tnr_func.sdc``
-              clocks
-slice map     scripted site of every SAD column and blend lane        ``slice_map.csv``
-              register
-============  ======================================================  ==================================
-
-``make handoff`` writes them, one OpenROAD session for each corner, because a
+``make handoff`` writes the views from the final routed database into
+``build/flow/handoff/``, one OpenROAD session for each corner, because a
 timing model written with several corners loaded takes the slow delays into
-the fast view. The clock ports' driving cells are left out of the models, so
-the clock-to-output arcs start at the pins. The data inputs keep the
-``sg13g2_buf_4`` driver of the block's constraints. The kit's extraction rules
-have one process corner, so the two SPEF files differ only in their headers.
-The ``shift`` mode SDC is not written yet, and ``constraints/shift.sdc`` stands
-for it.
+the fast view. ``scripts/check_views.py`` then holds the views to each other
+and ``scripts/port_timing.tcl`` times the ports of each model.
 
-The block's Liberty models rest on the kit's characterized SRAM Liberty. Its
-fast corner is at 1.32 V and -55 C, while the cells' fast corner is at
--40 C.
+============  ======================================================  ===================================
+View          Contents                                                File
+============  ======================================================  ===================================
+GDS           layout of the block with its SRAMs                      ``rana_tnr.gds``
+LEF           outline, signal pins on their edges, supply pins on     ``rana_tnr.lef``
+              the TopMetal1 straps, Metal1 to Metal5 obstructed
+              over the whole block, TopMetal1 between the straps
+netlist       logical (fill removed), power-aware, and physical with  ``rana_tnr.v``, ``rana_tnr.pg.v``,
+              every cell                                              ``rana_tnr.phys.v``
+Liberty       timing model for each corner, clock ports without a     ``rana_tnr_slow.lib``,
+              driving cell                                            ``rana_tnr_typ.lib``,
+                                                                      ``rana_tnr_fast.lib``
+SPEF          one extraction with the kit's rules, capacitance        ``rana_tnr_max.spef``,
+              scaled by 1.12, 1.0 and 0.88 as the sign-off does for   ``rana_tnr_nom.spef``,
+              the slow, typical and fast corners                      ``rana_tnr_min.spef``
+SDC           ``func`` and ``shift`` modes, after the tree, with      ``rana_tnr_func.sdc``,
+              propagated clocks                                       ``rana_tnr_shift.sdc``
+slice map     site, location and orientation of every SAD column and  ``slice_map.csv``
+              blend lane register, read from the routed database
+============  ======================================================  ===================================
+
+The kit ships one set of extraction rules, so the three SPEF files differ
+only in the capacitance unit of their headers. Resistance is not scaled.
+The flow and the views read the kit's cell Liberty (revision 0.1.4), while
+the sign-off command reads an older copy (revision 0.1.3). On the worst
+internal path the flow reads about 0.2 ns less setup slack than the
+sign-off.

@@ -23,4 +23,5 @@ cts-1          c757aaa GDS        +0.026     0.000     +0.065  0         0    23
 sram-1         2a21c55 GDS        +0.097     0.000     +0.050  0         0    2316.5x1447.7   sram-1
 signoff-5      2a21c55 sign-off   +0.191     0.000     +0.060  0         0    2316.5x1447.7   signoff-5
 signoff-6      fa12ca8 sign-off   +0.191     0.000     +0.060  0         0    2316.5x1447.7   signoff-6
+release-1      fa12ca8 release    +0.191     0.000     +0.060  0         0    2316.5x1447.7   release-1
 =============  ======  =========  =========  ========  ======  ========  ===  ==============  ============

@@ -6,91 +6,105 @@ processor, built as one flat hard macro (`rana_tnr`) on IHP SG13G2 for
 tile against the previous filtered frame with a full ±4 luma search, blends
 the two per channel, writes the filtered tile back as the next reference and
 demosaics it into RGB pairs for the display pipeline. It holds eight SRAM
-macros and, at `SAD_COLUMNS = 6`, about 41,000 logic cells.
+macros and, at `SAD_COLUMNS = 6`, 41,065 logic cells.
 
-![Placed rana_tnr](doc/images/rana_tnr_placed.png)
+![Routed rana_tnr](doc/images/rana_tnr_routed.png)
 
-Placed design of run signoff-1 (runs signoff-2 to signoff-4 rebuilt the same stages from the same inputs), drawn by `make picture`: SRAMs grey, SAD
-array red, vector select pink, blend lanes blue (slices under the reference
-SRAMs), demosaic green, input violet, reference brown, write-back magenta,
-configuration olive, line-store mapping cyan.
+Metal2 to Metal5 and TopMetal1 of the final GDS of run signoff-6 (`make
+picture_routed`). The eight SRAMs are the large blocks along the edges and in
+the centre, and the vertical TopMetal1 straps carry the supply pins.
 
-**Not signed off.** `make signoff` rebuilt the whole design from a clean
-clone of commit `45abef1` (run signoff-2). That clone was brought forward to
-commit `d31a01a`, and `make signoff` there reran only the ECO stage and what
-follows it, whose inputs had changed (run signoff-4). The sign-off command gave SIGNOFF PASS
-on every check it judges, DRC and LVS included, and the project's own checks
-pass except the port-register check, which stays open in `signoff/pending`.
-The figures below come from run signoff-4 unless a row names another run;
-runs/runs.rst lists every run.
+**Signed off at commit `fa12ca8`, released as 1.0.** Run signoff-6 rebuilt
+the design from a clean clone of that commit with an empty `build/` (`make
+signoff THREADS=8 SIGNOFF_ARGS=--record`). The sign-off command gave
+`SIGNOFF PASS` on every check it judges, DRC and LVS included, every
+project check passed, and `signoff/pending` is empty. Release 1.0 is commit
+`fa12ca8`: run release-1, `signoff run signoff/rana_tnr.toml --release` on
+the database of signoff-6, gave `SIGNOFF PASS` at the release bars. The
+figures below come from signoff-6 unless a row names another run. Later
+commits add only documents and run records. `runs/runs.rst` lists every
+run.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, slow corner, extracted, both modes | 0 ns or better | +0.060 ns (func), +4.563 ns (shift) | signoff-4 |
-| Hold, every corner, extracted, both modes | 0 ns or better | +0.049 ns at the fast corner | signoff-4 |
-| Clock slew at register clock pins | 150 ps | 83.7 ps | signoff-4 |
-| Clock insertion and skew, `clk`, slow corner, every flop and SRAM clock pin | 2.7 ns, 0.6 ns | 1.769 to 2.301 ns, skew 0.532 ns (0.599 ns by the sign-off command) | signoff-4, `make clock_check` |
-| Tile period (`bench_tile_cycles`) | at most 128 cycles | 128 | signoff-4 bench |
-| Tile latency (`bench_tile_latency`) | at most 300 cycles | 272 at N = 6, 232 at N = 9 | signoff-4 bench; `tb/sim_sad_columns.sh` |
-| Logic cells at the chosen `SAD_COLUMNS` | plan 31,000 (corrected to about 41,000) | 41,051 at N = 6 | signoff-4 synthesis |
-| Starting utilization | 53% | 53.0% (57.6% at the end, fill aside) | signoff-4, `make utilization` |
-| Outline | 1.6:1, long edges north and south | core 2316.5 x 1447.7 um | signoff-4 |
-| Static IR drop, per rail | 3% | 0.042% (0.50 mV), fed at the assumed chip TopMetal2 crossings | signoff-4 |
-| Power, workload | none | 66.7 mW at the typical corner | signoff-4 |
-| DRC, LVS | clean | 0 DRC markers, LVS clean (SRAMs as the kit's black boxes) | signoff-4 |
-| Coverage, lines and branches | 90% | 100%, 99.6% | signoff-4 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | signoff-4 |
-| Scan shift through all 8 chains | every chain shifts | 8 of 8 chains, 2,898 shift cycles | signoff-4, `make scan_shift` |
-| Ports registered at the edge | at most 2 gates before a register | open: wb_ready 8, rgb_ready 5, AXI 3 to 10 | signoff-4, `make port_check` |
+| Setup, slow corner, extracted, both modes | 0 ns or better | +0.191 ns (func), +4.374 ns (shift) | signoff-6, `fa12ca8` |
+| Hold, every corner, extracted, both modes | 0 ns or better | +0.060 ns at the fast corner, +0.164 ns at the slow | signoff-6, `fa12ca8` |
+| Clock slew at register clock pins, typical | 150 ps | 51.4 ps | signoff-6, `fa12ca8` |
+| `clk` insertion and skew, slow corner, every flop and SRAM clock pin | 2.7 ns, 0.6 ns | 1.761 to 2.191 ns, skew 0.430 ns (0.453 ns by the sign-off command, flops only) | signoff-6, `fa12ca8`, `make clock_check` |
+| Tile period (`bench_tile_cycles`) | at most 128 cycles | 128 | signoff-6, `fa12ca8` bench |
+| Tile latency (`bench_tile_latency`) | at most 300 cycles | 272 at N = 6, 232 at N = 9 | signoff-6, `fa12ca8` bench; `tb/sim_sad_columns.sh` at `fa12ca8` |
+| Logic cells at the chosen `SAD_COLUMNS` | plan 31,000 (corrected to about 41,000) | 41,065 at N = 6 (10,390 flops) | signoff-6, `fa12ca8` synthesis |
+| Die area (goal) | at most 3,520,000 um2 | 3,459,839 um2, 2352.96 x 1470.42 um | signoff-6, `fa12ca8` |
+| Starting utilization | 53% | 53.0% (57.7% at the end, fill aside) | signoff-6, `fa12ca8`, `make utilization` |
+| Static IR drop, per rail | 3% | 0.041% (0.50 mV), fed at the assumed chip TopMetal2 crossings | signoff-6, `fa12ca8` |
+| Power, workload, typical corner | none | 66.1 mW (15.3 mW clock, 8.1 mW SRAMs) | signoff-6, `fa12ca8` |
+| Flops behind a clock gate | gating throughout | 8,224 of 10,390 (79.2%) | signoff-6, `fa12ca8`, `make clock_check` |
+| DRC, LVS | clean | 0 DRC markers, LVS clean (SRAMs as the kit's black boxes, density not checked) | signoff-6, `fa12ca8` |
+| Coverage, lines and branches | 90% | 100%, 99.6% | signoff-6, `fa12ca8` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95% | signoff-6, `fa12ca8` |
+| Scan shift through all 8 chains | every chain shifts | 8 of 8 chains (7 on `clk`, 1 on `aclk`) | signoff-6, `fa12ca8`, `make scan_shift` |
+| Ports registered at the edge | at most 2 gates before a register | every input at most 2, every output from a flop except the two constant AXI response codes | signoff-6, `fa12ca8`, `make port_check` |
 
 ## What is closed and what is open
 
-Closed at this commit:
+Closed:
 
 - Specification, interface, integration notes and design review in `doc/`,
   with sizes and margins derived; the reference model in `model/` and the
   bench's cases in `tests/cases/` (generated by `model/gen_cases.py`).
-- **RTL freeze** at commit `781918a`, declared in the specification. Later
-  RTL changes need a reason from a report, a review or a failing test.
+- **RTL freeze** at commit `781918a`, declared in the specification, with
+  one change since: the port registers of commit `8b9cef6`, which had a
+  review of its own (design review, "Review of the port-register change").
 - Full RTL in `rtl/`, one module per file, with all eight SRAMs behind
   wrappers, clock gates through `rana_clock_gate` and synchronizers through
-  `rana_sync`. `cur_valid` and `ref_valid` enter a register through one gate.
-- The testbench in `tb/`: eleven runs, all passing on the RTL and on both
-  netlists. Coverage and mutants pass their bars and run in CI. Three
-  mutant survivors are equivalent, so no test can catch them: a constant of
-  the demosaic row ring whose bit is implied by a later pair, the test
-  enable of the SAD broadcast clock gate (power only), and an extra write to
-  a demosaic FIFO slot that is always free.
-- The flow from synthesis to GDS (`flow/`), with scan replacement and eight
-  chains stitched by location, the power grid, fixed slices, a scripted clock
-  tree below a pre-placed trunk, global and detailed routing with antenna
-  repair, an ECO stage on the routed database for the last hold and clock
-  slew misses, fill and the GDS stream, and the hand-off views (`make
-  handoff`).
-- The project's own checks, run by `make signoff` after the sign-off command:
-  scan shift through every chain, a four-state reset simulation in Icarus,
-  clock insertion and skew over all flops and SRAM clock pins, the slice map
-  on the routed database, utilization with the floorplan and scan targets,
-  and the port registers.
+  `rana_sync`. Every input reaches a register through at most two gates and
+  every output except the two constant AXI response codes comes from a flop.
+- The testbench in `tb/`: all runs pass on the RTL and on both netlists, and
+  coverage and mutants pass their bars and run in CI.
+- The flow from synthesis to GDS (`flow/`): scan replacement and eight
+  chains stitched by location, the power grid, fixed slices, a scripted
+  clock tree below a pre-placed trunk with leaves bounded by count and by
+  distance, global and detailed routing with antenna repair, and an ECO
+  stage on the routed database for the last hold misses and the SRAM outputs
+  that drive far capture flops, then fill and the GDS stream.
+- The hand-off views (`make handoff`), held to each other by
+  `scripts/check_views.py`, which was seen to fail on damaged views
+  (`tests/faults/damaged_views.sh`).
+- The project's own checks, run by `make signoff` after the sign-off
+  command: scan shift through every chain, a four-state reset simulation in
+  Icarus, clock insertion and skew over all flops and SRAM clock pins, the
+  slice map on the routed database, utilization with the floorplan and scan
+  targets, and the port registers.
 
-Open, with figures in `signoff/pending`:
+Open or left unchecked, each with its reason:
 
-- Port registers: `wb_ready`, `rgb_ready` and the AXI inputs still pass
-  three to ten gates before their first register (`make port_check`). The
-  sign-off command's port budgets pass, so this is the interface rule of the
-  specification, not timing.
-
-The design is one flat level, so flat timing across a hierarchy does not
-apply.
+- DRC density was not checked by the sign-off command ("density was not
+  checked"), and DRC and LVS treat the SRAMs as the kit's black boxes.
+- The IR drop rests on the chip's TopMetal2 feed points assumed in the
+  integration notes. A coarser chip grid needs the drop measured again.
+- The flow and the views read the kit's cell Liberty revision 0.1.4, the
+  sign-off command revision 0.1.3. The flow reads about 0.2 ns less setup
+  slack on the worst internal path, so the difference is on the safe side.
+- Three mutant survivors are equivalent, so no test can catch them: a
+  constant of the demosaic row ring whose bit is implied by a later pair,
+  the test enable of the SAD broadcast clock gate (power only), and an extra
+  write to a demosaic FIFO slot that is always free.
+- The lower pins of `u_line2` face a channel without rows, so their nets
+  keep the thinnest electrical margin of the block (4 fF under the 64 fF
+  SRAM output limit at the slow corner).
+- The power figure comes from a zero-delay simulation, so glitch power is
+  left out.
+- The design is one flat level, so flat timing across a hierarchy does not
+  apply, and the sign-off's `levels` check reads N/A.
 
 ## Tools
 
 The project needs the installed `signoff` command (version 1.6 or later),
 which is its sign-off: only `SIGNOFF PASS` from `signoff run
 signoff/rana_tnr.toml` signs the design off. It also needs Yosys with
-`read_slang`, OpenROAD, Verilator 5, Icarus Verilog, KLayout, Python 3 with
-NumPy, KLayout's Python module (for the layout picture) and the IHP SG13G2
-PDK in `$PDK_ROOT`.
+`read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout,
+Python 3 with NumPy, KLayout's Python module (for the layout picture and the
+view check) and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
 ## Use
 
@@ -103,16 +117,20 @@ check, the early sign-off on the placed database and the port check.
 |---|---|
 | `make synth` ... `make finish` | one stage each (synth, floorplan, scan, pdn, slices, place, cts, grt, route, eco, finish), database in `build/flow/<stage>/` |
 | `make signoff` | the flow to GDS, the hand-off views, the full sign-off run and the project's checks |
-| `make handoff` | LEF, Liberty per corner, SPEF, netlists, SDC and slice map in `build/flow/handoff/` |
+| `make handoff` | GDS, LEF, netlists, Liberty and SPEF per corner, SDC for both modes and the slice map in `build/flow/handoff/`, held to each other by `scripts/check_views.py` and timed by `scripts/port_timing.tcl` |
 | `make check_floorplan` | utilization, keep-outs, pins, orientation, chains, layers, slices |
 | `make scan_shift`, `reset_check`, `clock_check`, `slice_check`, `utilization`, `port_check` | the project's own checks |
 | `make early` | `signoff run --early` on the placed database |
 | `make bench` | sign-off bench, coverage and mutants |
 | `make cases` | regenerate `tests/cases/` from the model |
+| `make picture`, `make picture_routed` | the placed and the routed layout pictures in `doc/images/` |
 | `tb/sim_sad_columns.sh` | the workload at `SAD_COLUMNS` 6 and 9 |
 
 `build/` holds everything that is built. Stages restart from the first one
 whose inputs changed, by content, and `SAD_COLUMNS` and `THREADS` (default
 8, fixed so that runs repeat) are make variables. On this machine a clean
 `make signoff` takes about 45 minutes to the GDS and 50 more for the
-sign-off run, most of it in DRC.
+hand-off views, the sign-off run and the project's checks, most of it in
+DRC. `--record` and `--release` can't be given in one run, so the release
+is a second `signoff run signoff/rana_tnr.toml --release` on the same
+database.

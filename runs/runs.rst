@@ -6,22 +6,22 @@ before the clock tree it uses estimated parasitics and ideal clocks. In the
 DRC column, n/r marks a run that was stopped before DRC; "met" marks a slack
 that the sign-off command passed without the figure being copied here.
 
-=============  ======  =========  =========  ========  ======  ========  ===  ==============  ============
-run            commit  stage      WNS (ns)   TNS (ns)  hold    overflow  DRC  core (um)       record
-=============  ======  =========  =========  ========  ======  ========  ===  ==============  ============
-synth sizing   468ba48 synthesis  n/a        n/a       n/a     n/a       n/a  n/a             synth-sizing
-place-1 (N=9)  468ba48 placement  -0.124     -0.652    -0.267  not run   n/a  2334.7x1459.1   place-1
-place-2 (N=6)  2d5a4b1 placement  -0.399     -4.415    not run not run   n/a  2310.2x1444.0   place-2
-grt-1 (N=6)    d9b7810 global rt  +0.099     0.000     +0.049  0         n/a  2310.2x1444.0   grt-1
-route-1 (N=6)  a7ac162 GDS        +0.252     0.000     +0.009  0         0    2310.2x1444.0   route-1
-signoff-1      a27a021 sign-off   +0.038     0.000     -0.018  0         0    2316.5x1447.7   signoff-1
-signoff-2      45abef1 sign-off   met        0.000     met     0         n/r  2316.5x1447.7   signoff-2
-signoff-3      716c58d sign-off   met        0.000     met     0         n/r  2316.5x1447.7   signoff-3
-signoff-4      d31a01a sign-off   +0.060     0.000     +0.049  0         0    2316.5x1447.7   signoff-4
-place-3        c506d2f global rt  +0.140     0.000     +0.082  0         n/a  2316.5x1447.7   place-3
-cts-1          c757aaa GDS        +0.026     0.000     +0.065  0         0    2316.5x1447.7   cts-1
-sram-1         2a21c55 GDS        +0.097     0.000     +0.050  0         0    2316.5x1447.7   sram-1
-signoff-5      2a21c55 sign-off   +0.191     0.000     +0.060  0         0    2316.5x1447.7   signoff-5
-signoff-6      fa12ca8 sign-off   +0.191     0.000     +0.060  0         0    2316.5x1447.7   signoff-6
-release-1      fa12ca8 release    +0.191     0.000     +0.060  0         0    2316.5x1447.7   release-1
-=============  ======  =========  =========  ========  ======  ========  ===  ==============  ============
+=============  =======  =========  ========  ========  =======  ========  ===  =============  ============
+run            commit   stage      WNS (ns)  TNS (ns)  hold     overflow  DRC  core (um)      record
+=============  =======  =========  ========  ========  =======  ========  ===  =============  ============
+synth sizing   468ba48  synthesis  n/a       n/a       n/a      n/a       n/a  n/a            synth-sizing
+place-1 (N=9)  468ba48  placement  -0.124    -0.652    -0.267   not run   n/a  2334.7x1459.1  place-1
+place-2 (N=6)  2d5a4b1  placement  -0.399    -4.415    not run  not run   n/a  2310.2x1444.0  place-2
+grt-1 (N=6)    d9b7810  global rt  +0.099    0.000     +0.049   0         n/a  2310.2x1444.0  grt-1
+route-1 (N=6)  a7ac162  GDS        +0.252    0.000     +0.009   0         0    2310.2x1444.0  route-1
+signoff-1      a27a021  sign-off   +0.038    0.000     -0.018   0         0    2316.5x1447.7  signoff-1
+signoff-2      45abef1  sign-off   met       0.000     met      0         n/r  2316.5x1447.7  signoff-2
+signoff-3      716c58d  sign-off   met       0.000     met      0         n/r  2316.5x1447.7  signoff-3
+signoff-4      d31a01a  sign-off   +0.060    0.000     +0.049   0         0    2316.5x1447.7  signoff-4
+place-3        c506d2f  global rt  +0.140    0.000     +0.082   0         n/a  2316.5x1447.7  place-3
+cts-1          c757aaa  GDS        +0.026    0.000     +0.065   0         0    2316.5x1447.7  cts-1
+sram-1         2a21c55  GDS        +0.097    0.000     +0.050   0         0    2316.5x1447.7  sram-1
+signoff-5      2a21c55  sign-off   +0.191    0.000     +0.060   0         0    2316.5x1447.7  signoff-5
+signoff-6      fa12ca8  sign-off   +0.191    0.000     +0.060   0         0    2316.5x1447.7  signoff-6
+release-1      fa12ca8  release    +0.191    0.000     +0.060   0         0    2316.5x1447.7  release-1
+=============  =======  =========  ========  ========  =======  ========  ===  =============  ============

@@ -93,8 +93,12 @@ Address  Name           Type  Fields                                       Reset
 0x024    WEIGHT1        RW                                                 0x201C_1814
 0x028    WEIGHT2        RW                                                 0x302C_2824
 0x02C    WEIGHT3        RW                                                 0x403C_3834
+0x030    ID             RO    31:16 block code 0x5254, 15:8 major,          none
+                              7:0 minor release number
 =======  =============  ====  ===========================================  ============
 
+- ID reads 0x5254_0101 in release 1.1 and 0 in release 1.0, ignores writes
+  and has no reset. A write to it completes with OKAY like any other.
 - FRAME_SIZE fields are clamped to 1..120 and 1..68 when written.
 - CTRL bit 1 reads 1 while the request waits for its commit, and clears when
   the commit completes. CTRL bit 0 reads 0 while the sticky core-reset bit is

@@ -861,3 +861,88 @@ AXI read address ahead of the read mux. It was made at commit ``8b9cef6``
 and had a review of its own (Rana-TNR design review, "Review of the
 port-register change"). The final sign-off run (run signoff-5) is of that
 RTL.
+
+Release 1.1: ID register
+------------------------
+
+Software on the chip reads the block and its release from a read-only
+register, ``ID`` at address 0x030, the first free word after ``WEIGHT3``.
+
+=====  ====================  ===============================
+Bits   Field                 Value in release 1.1
+=====  ====================  ===============================
+31:16  block code            0x5254, fixed for every release
+15:8   major release number  1
+7:0    minor release number  1
+=====  ====================  ===============================
+
+Writes to ``ID`` are ignored and it has no reset. It adds no flop: the value
+enters the read mux in front of the 32 ``axi_rdata`` flops of
+``u_cfg.u_regs``, so a read returns it with the timing of every other
+register. Release 1.0 reads 0 at 0x030, as at every unused address, and
+software takes 0 as release 1.0. Ports, pins, outline, flops, scan chains,
+clocks and the power grid are those of release 1.0.
+
+Release 1.1 is a functional ECO on the routed database of release 1.0. The
+RTL, testbench and flow scripts of 1.0 stay as they are, so ``make`` still
+builds the 1.0 database. The RTL and testbench change is a patch that
+``make id_copy`` applies to a copy, and the ECO script adds the register's
+gates to the 1.0 database.
+
+Release bits
+~~~~~~~~~~~~
+
+Each of the 16 release bits has its own gate, and one ``sg13g2_tiehi`` and
+one ``sg13g2_tielo`` stand beside it. The gate is an ``sg13g2_a21o_1`` with
+``X = A1 & A2 | B1``. ``A1`` is the buffered ``ID`` select, ``B1`` is the
+read mux output of release 1.0 for that bit, and ``X`` drives the
+``axi_rdata`` flop. ``A2`` is wired to the tie that gives the bit's value in
+this release, and the other tie's output is left unconnected. A later
+release number is set by moving ``A2`` to the other tie. That change is made
+in Metal1 to Metal5 and their vias alone, and every base layer (wells,
+active, poly, implants and contacts) stays as it is.
+
+The block code is folded into logic. Each of its six 1 bits gets an
+``sg13g2_or2_1`` of the select and the bit's read mux output, and its 0 bits
+keep the 1.0 path, which already reads 0 at 0x030.
+
+The select decodes ``ar_word`` equal to 0x00C with two ``sg13g2_nor4_1`` and
+one ``sg13g2_and4_1``. It drives 22 gates, above the kit's fanout limit of 8,
+so three ``sg13g2_buf_2`` drive at most eight gates each. In all, the ECO
+adds 60 cells: 3 for the decode, 3 buffers, 16 release gates, 32 ties and 6
+block-code gates.
+
+ECO targets
+~~~~~~~~~~~
+
+These targets are set before the first ECO run and are not moved after it. A
+miss is listed in ``signoff/pending`` with its figure.
+
+The sign-off configuration of release 1.1 holds the ECO database to the 1.0
+database in ``[frozen]``. Pins, pin order, outline, placement and clock tree
+are kept. Placement excepts fill cells alone, because fill is taken out
+exactly where the new cells go.
+
+==================  =====  =======================================================
+Figure              Bound  Derivation
+==================  =====  =======================================================
+``cells_added``     100    60 planned cells, up to 10 hold cells, up to 10 antenna
+                           diodes and up to 20 fill cells that close gaps beside
+                           new cells
+``nets_rerouted``   130    76 touched nets, up to 10 more for hold cells and up
+                           to 44 nets that the router moves beside them
+==================  =====  =======================================================
+
+The touched nets are the 44 new nets (2 decode nets, the select and its 3
+buffered copies, 16 tie nets and 22 gate outputs) and the 32 nets whose pins
+change (10 ``ar_word`` bits and 22 read mux outputs). The router also moves
+nets beside the touched ones to clear its own rule markers. The hold ECO of
+release 1.0 routed 244 nets again and changed the wiring of 57 others with
+unchanged pins, about a quarter of the touched count. The bound allows twice
+that share of the 86 touched nets (40), rounded up to 44.
+
+No hold cell is expected, because every new path adds one or two gates to a
+read path that already met hold. No antenna diode is expected, because every
+new net stays within about 100 um of the read flops. A new cell normally
+takes the place of a run of fill cells of exactly its width, and a remainder
+is filled with at most three fill cells where no exact run lies near.

@@ -92,8 +92,11 @@ model:
 cases:
 	python3 model/gen_cases.py
 
-bench:
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/bench
+# Release 1.0 keeps its bench; mutants and coverage run on the newer RTL of
+# release 1.1.
+bench: id_copy
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench
+	signoff run signoff/$(DESIGN)_id.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/bench_id
 
 ci: model bench place check_floorplan early
 	scripts/run_check.sh port_registers build/checks/port_check.log $(MAKE) --no-print-directory port_check
@@ -204,24 +207,150 @@ utilization: $(FLOW_DIR)/final/$(DESIGN).odb
 	CHECK_DB=$(FLOW_DIR)/place/$(DESIGN).odb $(OPENROAD_RUN) scripts/check_floorplan.tcl
 	CHECK_DB=$< $(OPENROAD_RUN) scripts/utilization.tcl
 
+# RELEASE 1.1: ID REGISTER
+# The patch goes on a copy of the RTL and bench, and the copy's synthesis is
+# the reference netlist for equivalence. The ECO starts from the final 1.0
+# database only when its placement matches the released digest.
+ID_DIR     := build/id_register
+ID_SRC     := $(ID_DIR)/src
+ID_FLOW    := $(ID_DIR)/flow
+ID_RTL     := $(addprefix $(ID_SRC)/,$(RTL_FILES))
+ID_HANDOFF  = $(ID_FLOW)/handoff/$(DESIGN)
+
+.PHONY: id_copy id_synth id_eco id_handoff id_checks
+
+id_copy:  $(ID_SRC)/design.json
+id_synth: $(ID_FLOW)/synth/$(DESIGN).v
+id_eco:   $(ID_FLOW)/final/$(DESIGN).odb
+
+$(ID_SRC)/design.json: FORCE
+	@rm -rf $(ID_SRC) && mkdir -p $(ID_SRC)
+	@cp -r rtl tb design.json $(ID_SRC)/
+	patch -s -p1 -d $(ID_SRC) < eco/id_register/id_register.patch
+	python3 eco/id_register/copy_design.py $@ $(ID_SRC)
+
+$(ID_FLOW)/stamps/synth.sha: $(ID_SRC)/design.json FORCE
+	@mkdir -p $(@D)
+	@sha256sum flow/synth.tcl flow/abc.script flow/config.mk $(ID_SRC)/design.json $(ID_RTL) | cmp -s - $@ || \
+	  sha256sum flow/synth.tcl flow/abc.script flow/config.mk $(ID_SRC)/design.json $(ID_RTL) > $@
+
+$(ID_FLOW)/synth/$(DESIGN).v: $(ID_FLOW)/stamps/synth.sha $(FLOW_DIR)/synth/parameters.txt
+	@mkdir -p $(@D)
+	FLOW_DIR=$(ID_FLOW) RTL_FILES="$(ID_RTL)" $(YOSYS) -c flow/synth.tcl -l $(@D)/synth.log > /dev/null
+	@cat $(@D)/cells.txt
+
+ID_ECO_INPUTS = eco/id_register/eco.tcl eco/id_register/placement_digest.tcl eco/id_register/placement.digest \
+                $(SETTINGS) constraints/flow.sdc
+
+$(ID_FLOW)/stamps/eco.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ID_ECO_INPUTS) | cmp -s - $@ || sha256sum $(ID_ECO_INPUTS) > $@
+
+# The views and checks read the slice map of the 1.0 placement.
+$(ID_FLOW)/final/$(DESIGN).odb $(ID_FLOW)/final/$(DESIGN).gds $(ID_FLOW)/final/$(DESIGN).v &: \
+    $(ID_FLOW)/stamps/eco.sha $(FLOW_DIR)/final/$(DESIGN).odb
+	@mkdir -p $(ID_FLOW)/final
+	DATABASE=$(FLOW_DIR)/final/$(DESIGN).odb DIGEST=eco/id_register/placement.digest LISTING_DIR=$(ID_FLOW)/digest \
+	  $(OPENROAD_RUN) -log $(ID_FLOW)/digest/check.log eco/id_register/placement_digest.tcl
+	ln -sfn $(abspath $(FLOW_DIR))/place $(ID_FLOW)/place
+	ln -sfn $(abspath $(FLOW_DIR))/slices $(ID_FLOW)/slices
+	START_DB=$(FLOW_DIR)/final/$(DESIGN).odb FLOW_DIR=$(ID_FLOW) \
+	  $(OPENROAD_RUN) -log $(ID_FLOW)/final/eco.log eco/id_register/eco.tcl
+	@grep "^ECO [0-9]" $(ID_FLOW)/final/eco.log
+
+# Digest of the released placement, written from the final 1.0 database of a
+# sign-off run and committed.
+id_digest: $(FLOW_DIR)/final/$(DESIGN).odb
+	DATABASE=$< DIGEST=eco/id_register/placement.digest LISTING_DIR=$(ID_FLOW)/digest WRITE=1 \
+	  $(OPENROAD_RUN) eco/id_register/placement_digest.tcl
+
+id_handoff: $(ID_HANDOFF)_typ.lib $(ID_HANDOFF)_fast.lib $(ID_HANDOFF)_shift.sdc
+	set -o pipefail; $${PYTHON_EXE:-python3} scripts/check_views.py $(ID_FLOW) | tee $(ID_FLOW)/handoff/check_views.log
+	for corner in slow typ fast; do \
+	  CORNER=$$corner FLOW_DIR=$(ID_FLOW) sta -no_init -exit scripts/port_timing.tcl > $(ID_FLOW)/handoff/port_timing_$$corner.txt || exit 1; \
+	done
+
+$(ID_HANDOFF)_slow.lib: $(FLOW_DIR)/stamps/handoff.sha $(ID_FLOW)/final/$(DESIGN).odb
+	@mkdir -p $(@D)
+	FLOW_DIR=$(ID_FLOW) CORNER=slow MODE=func $(OPENROAD_RUN) -log $(@D)/slow.log flow/handoff.tcl
+
+$(ID_HANDOFF)_typ.lib $(ID_HANDOFF)_fast.lib: $(ID_HANDOFF)_%.lib: $(ID_HANDOFF)_slow.lib
+	FLOW_DIR=$(ID_FLOW) CORNER=$* MODE=func $(OPENROAD_RUN) -log $(@D)/$*.log flow/handoff.tcl
+
+$(ID_HANDOFF)_shift.sdc: $(ID_HANDOFF)_slow.lib
+	FLOW_DIR=$(ID_FLOW) CORNER=slow MODE=shift $(OPENROAD_RUN) -log $(@D)/shift.log flow/handoff.tcl
+
+# The project's checks on the ECO database, under keys of their own.
+.PHONY: id_port_check id_scan_shift id_reset_check id_clock_check id_slice_check id_utilization
+
+id_port_check: $(ID_FLOW)/synth/$(DESIGN).v
+	python3 scripts/port_registers.py $< $(LIBERTY_SLOW)
+
+id_scan_shift: $(ID_FLOW)/final/$(DESIGN).odb
+	bash scripts/scan_shift.sh $(ID_FLOW)/final/$(DESIGN).v build/scan_shift_id
+
+id_reset_check: $(ID_SRC)/design.json
+	bash scripts/reset_four_state.sh build/reset_four_state_id $(ID_SRC)/rtl
+
+id_clock_check: $(ID_FLOW)/final/$(DESIGN).odb
+	CHECK_DB=$< $(OPENROAD_RUN) scripts/clock_insertion.tcl
+
+id_slice_check: $(ID_FLOW)/final/$(DESIGN).odb
+	CHECK_DB=$< $(OPENROAD_RUN) scripts/check_slices.tcl
+
+id_utilization: $(ID_FLOW)/final/$(DESIGN).odb
+	CHECK_DB=$< $(OPENROAD_RUN) scripts/utilization.tcl
+
 # SIGN-OFF
-# The full run of the sign-off command in both modes, then the project's own
-# checks under their keys in signoff/pending. Every step runs whatever the one
-# before gave, and the target fails at the end if any of them failed.
+# Release 1.0 is signed off while the ECO is built, then release 1.1, so that
+# the two runs overlap. Each has half the threads. The project's checks run
+# on both databases under their keys in signoff/pending. Every step runs
+# whatever the one before gave, and the target fails at the end if any of
+# them failed.
 .PHONY: signoff
 
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, after a
+# SIGNOFF_ARGS=--record writes both runs' figures to runs/signoff.csv, after a
 # change that moves them.
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 SIGNOFF_CHECKS = port_registers:port_check scan_shift:scan_shift reset_four_state:reset_check \
-                 clock_insertion:clock_check slice_map:slice_check utilization:utilization
+                 clock_insertion:clock_check slice_map:slice_check utilization:utilization \
+                 id_port_registers:id_port_check id_scan_shift:id_scan_shift id_reset_four_state:id_reset_check \
+                 id_clock_insertion:id_clock_check id_slice_map:id_slice_check id_utilization:id_utilization
 
 signoff: finish handoff sources
 	@mkdir -p build/checks
+	@rm -f build/checks/signoff.status build/checks/signoff_id.log
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee build/checks/signoff.log; \
-	test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	(signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/checks/signoff.log 2>&1; \
+	  echo $$? > build/checks/signoff.status) & \
+	if $(MAKE) --no-print-directory id_synth id_eco id_handoff > build/checks/id_build.log 2>&1; then \
+	  signoff run signoff/$(DESIGN)_id.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/checks/signoff_id.log 2>&1 || status=1; \
+	else \
+	  echo "FAIL  the ECO of release 1.1 was not built (log build/checks/id_build.log)"; \
+	  tail -5 build/checks/id_build.log; \
+	  status=1; \
+	fi; \
+	wait; \
+	cat build/checks/signoff.log; \
+	test "$$(cat build/checks/signoff.status)" = 0 || status=1; \
+	test -f build/checks/signoff_id.log && cat build/checks/signoff_id.log; \
 	for pair in $(SIGNOFF_CHECKS); do \
 	  scripts/run_check.sh $${pair%%:*} build/checks/$${pair##*:}.log $(MAKE) --no-print-directory $${pair##*:} || status=1; \
 	done; \
 	exit $$status
+
+# METAL-ONLY TRIAL
+# The release bits of the 1.1 database are wired to release 1.2 on a copy,
+# and sign-off's frozen check holds the copy's base layers to the 1.1 database.
+# The copy is a trial and never a release.
+ID_TRIAL := $(ID_DIR)/metal_trial
+
+.PHONY: id_metal_trial
+
+id_metal_trial: $(ID_FLOW)/final/$(DESIGN).odb
+	@mkdir -p $(ID_TRIAL)/final
+	START_DB=$< FLOW_DIR=$(ID_TRIAL) RELEASE_MAJOR=1 RELEASE_MINOR=2 \
+	  $(OPENROAD_RUN) -log $(ID_TRIAL)/final/trial.log eco/id_register/metal_trial.tcl
+	@grep "^METAL" $(ID_TRIAL)/final/trial.log
+	signoff run signoff/$(DESIGN)_id_metal.toml -j $(THREADS) --only frozen --out build/signoff/id_metal_trial

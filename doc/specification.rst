@@ -920,8 +920,9 @@ miss is listed in ``signoff/pending`` with its figure.
 
 The sign-off configuration of release 1.1 holds the ECO database to the 1.0
 database in ``[frozen]``. Pins, pin order, outline, placement and clock tree
-are kept. Placement excepts fill cells alone, because fill is taken out
-exactly where the new cells go.
+are kept. Fill is taken out exactly where the new cells go. The sign-off
+command leaves fill out of its placement comparison, so no exception is
+listed for it.
 
 ==================  =====  =======================================================
 Figure              Bound  Derivation

@@ -303,16 +303,16 @@ id_utilization: $(ID_FLOW)/final/$(DESIGN).odb
 
 # SIGN-OFF
 # Release 1.0 is signed off while the ECO is built, then release 1.1, so that
-# the two runs overlap. Each has half the threads. The project's checks run
-# on both databases under their keys in signoff/pending. Every step runs
-# whatever the one before gave, and the target fails at the end if any of
-# them failed.
+# the two runs overlap, with seven jobs each on a 15-core machine. The
+# project's checks run on both databases under their keys in signoff/pending.
+# Every step runs whatever the one before gave, and the target fails at the
+# end if any of them failed.
 .PHONY: signoff
 
 # SIGNOFF_ARGS=--record writes both runs' figures to runs/signoff.csv, after a
 # change that moves them.
 SIGNOFF_ARGS ?=
-SIGNOFF_JOBS ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+SIGNOFF_JOBS ?= 7
 SIGNOFF_CHECKS = port_registers:port_check scan_shift:scan_shift reset_four_state:reset_check \
                  clock_insertion:clock_check slice_map:slice_check utilization:utilization \
                  id_port_registers:id_port_check id_scan_shift:id_scan_shift id_reset_four_state:id_reset_check \

@@ -261,3 +261,76 @@ verifier needs.
      - None. The load costs power only, and gating it would put ``wb_ready``
        back into the load enable of the spare.
      - Sign-off power at the workload
+
+Review of the release 1.1 plan
+------------------------------
+
+The plan for the ``ID`` register as a functional ECO on the 1.0 database was
+read by a reader who had no part in it, with the requirements, the whole plan
+and the sign-off command's help, working cases through the ECO section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case on the old plan
+     - Severity
+     - Fix
+     - Covered by
+   * - 22
+     - The 1.1 configuration included only the locked limits, so modes, scan
+       insertion, crossings, allowed structures and power sources were
+       missing. Equivalence then compared scan flops with ``scan_en`` free,
+       shift mode went untimed and IR was fed over every TopMetal1 pin.
+       Including the 1.0 configuration itself is refused, because it sets
+       the design a second time.
+     - high
+     - The shared settings stand in ``signoff/rana_tnr.shared.toml``, which
+       both configurations include with the locked limits.
+     - Run signoff-7: ``rana_tnr-id`` in both modes, with equiv, crossings
+       and ir passing
+   * - 23
+     - With one tie for each release bit, going from 1.1 to 1.2 (0x0101 to
+       0x0102) needed a tiehi at bit 1 and a tielo at bit 0 that were not
+       there, so the base layers changed.
+     - high
+     - Each release bit's gate has a tiehi and a tielo beside it, and the
+       unused one is left unconnected.
+     - Run metal-1: a scripted rewiring to release 1.2 on a copy of the ECO
+       database, judged by ``[frozen]`` with ``base_layers`` kept
+   * - 24
+     - The 0x030 decode drove at least 16 gates against the kit's fanout
+       limit of 8, and the ECO repaired only hold and antennas.
+     - medium
+     - Three buffers drive the select, eight gates at most each, and the
+       script checks the new nets' slew, capacitance and fanout before
+       routing. The cell estimate rose to 55 to 75.
+     - Sign-off electrical on the ECO database (run signoff-7)
+   * - 25
+     - The ECO's bounds on ``cells_added`` and ``nets_rerouted`` stood in an
+       unlocked file, where a bound could be raised after a miss.
+     - medium
+     - Not taken as proposed, because a late change's targets are the
+       specification's and stay out of the lock. The specification (ECO
+       targets) states the bounds, committed before the first ECO run, and
+       a miss is listed in ``signoff/pending``. A configuration named
+       ``rana_tnr-id`` with the locked limits passes the lock check.
+     - Goals of ``rana_tnr-id`` in run signoff-7, against the
+       specification's table of ECO targets
+   * - 26
+     - The copy's files exist only after make applies the patch, so a CI run
+       on the 1.1 configuration failed on design, and without one the ID
+       test first ran hours after a landing.
+     - medium
+     - ``make id_copy`` applies the patch in seconds. CI runs lock, design
+       and bench on both configurations, and mutants and coverage on 1.1.
+     - CI on every landing
+   * - 27
+     - ``[frozen]`` compares with a database that make rebuilds, so a rebuild
+       that drifted would pass unnoticed while the released masks differ.
+     - low
+     - A digest of the released placement is committed and checked before
+       the ECO starts.
+     - ``make id_eco`` on a clean checkout (run signoff-7). Seen to fail on a
+       1.0 database with one fill cell moved by one site (run eco-1)

@@ -229,3 +229,50 @@ The flow and the views read the kit's cell Liberty (revision 0.1.4), while
 the sign-off command reads an older copy (revision 0.1.3). On the worst
 internal path the flow reads about 0.2 ns less setup slack than the
 sign-off.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only ``ID`` register at 0x030 (0x5254_0101) as a
+functional ECO on the routed database of release 1.0. Software tells the
+releases apart by reading it, since 1.0 reads 0 there. For the chip, pins,
+pin order, outline, clocks, scan chains, power grid and feed points stay as
+in 1.0. The figures of this section come from run signoff-7, which built
+both releases from one clean checkout, and ``make handoff`` and ``make
+id_handoff`` write the two sets of views into ``build/flow/handoff/`` and
+``build/id_register/flow/handoff/``.
+
+===========  ===================================================================
+View         Release 1.1 against release 1.0
+===========  ===================================================================
+GDS          60 more cells beside the ``axi_rdata`` flops of ``u_cfg.u_regs``
+             (16 ``sg13g2_a21o_1``, 6 ``sg13g2_or2_1``, 2 ``sg13g2_nor4_1``,
+             1 ``sg13g2_and4_1``, 3 ``sg13g2_buf_2``, 16 ``sg13g2_tiehi`` and
+             16 ``sg13g2_tielo``) in place of 55 fill cells, 15 new fill
+             cells in the rest of those runs, and 89 nets routed again
+LEF          identical
+netlists     the same 60 cells and their nets, every 1.0 cell kept in place
+Liberty      the same pins and arcs; delays and constraints move by at most
+             44 ps (clock to ``axi_rdata[0]``, slow corner) and 20 ps
+             (``scan_in[4]``), every other arc by 12 ps or less
+SPEF         new parasitics on the 89 rerouted nets
+SDC          the same constraints, except that the 228 input and output
+             delays on ``aclk`` count from ``u_cfg.u_regs.aw_word[6]_reg``
+             in place of ``u_cfg.u_regs.weight[108]_reg``
+slice map    identical
+===========  ===================================================================
+
+The Liberty and SDC changes follow from the new wires beside the read
+flops. The routed ``aclk`` arrivals moved by up to 2 ps, so another register
+now lies nearest the mean arrival from which the port budgets count, and the
+router moved 13 nets beside the touched ones, among them the output wire of
+``axi_rdata[0]`` and the input wire of ``scan_in[4]``. The port timing
+summaries of the two releases differ by 10 ps at most. The ``clk`` insertion
+(1.761 to 2.191 ns, skew 0.430 ns), the scan chains (7 of 1416 or 1417 flops
+on ``clk``, 1 of 477 on ``aclk``), the static IR drop (0.041%) and the
+workload power (66.1 mW) are those of release 1.0.
+
+The release number sits in metal. Each of the 16 release bits has an
+``sg13g2_tiehi`` and an ``sg13g2_tielo`` beside its gate, so a later number
+is set by rewiring Metal1 to Metal5 and their vias, and the base layers of
+1.1 serve it unchanged (run metal-1).

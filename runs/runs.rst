@@ -24,4 +24,6 @@ sram-1         2a21c55  GDS        +0.097    0.000     +0.050   0         0    2
 signoff-5      2a21c55  sign-off   +0.191    0.000     +0.060   0         0    2316.5x1447.7  signoff-5
 signoff-6      fa12ca8  sign-off   +0.191    0.000     +0.060   0         0    2316.5x1447.7  signoff-6
 release-1      fa12ca8  release    +0.191    0.000     +0.060   0         0    2316.5x1447.7  release-1
+eco-1          88dfec2  1.1 ECO    +0.191    0.000     +0.059   0         0    2316.5x1447.7  eco-1
+metal-1        88dfec2  trial      not run   not run   not run  n/a       n/r  2316.5x1447.7  metal-1
 =============  =======  =========  ========  ========  =======  ========  ===  =============  ============

@@ -14,3 +14,18 @@ rana_tnr,setup_slack_ns,0.191153
 rana_tnr,synth_cells,61866
 rana_tnr,timed_endpoints,45544
 rana_tnr,wire_length_um,3.28092e+06
+rana_tnr-id,bench_tile_cycles,128
+rana_tnr-id,bench_tile_latency,272
+rana_tnr-id,cell_area_um2,1.17438e+06
+rana_tnr-id,core_area_um2,3.35366e+06
+rana_tnr-id,die_area_um2,3.45984e+06
+rana_tnr-id,excepted_endpoints,3260
+rana_tnr-id,exceptions,8
+rana_tnr-id,hold_slack_ns,0.059439
+rana_tnr-id,max_delays_ns,8.333
+rana_tnr-id,period_ns,8.333
+rana_tnr-id,power_mw,66.1352
+rana_tnr-id,setup_slack_ns,0.191153
+rana_tnr-id,synth_cells,62071
+rana_tnr-id,timed_endpoints,45544
+rana_tnr-id,wire_length_um,3.28212e+06

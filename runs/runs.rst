@@ -3,8 +3,10 @@ Runs
 
 One row for each run that decided something. Timing is at the slow corner;
 before the clock tree it uses estimated parasitics and ideal clocks. In the
-DRC column, n/r marks a run that was stopped before DRC; "met" marks a slack
+DRC column, n/r marks a run that stopped before DRC or left it out; "met" marks a slack
 that the sign-off command passed without the figure being copied here.
+From run eco-1 on, the hold column gives release 1.1; signoff-7 gave
++0.060 ns for release 1.0.
 
 =============  =======  =========  ========  ========  =======  ========  ===  =============  ============
 run            commit   stage      WNS (ns)  TNS (ns)  hold     overflow  DRC  core (um)      record
@@ -26,4 +28,6 @@ signoff-6      fa12ca8  sign-off   +0.191    0.000     +0.060   0         0    2
 release-1      fa12ca8  release    +0.191    0.000     +0.060   0         0    2316.5x1447.7  release-1
 eco-1          88dfec2  1.1 ECO    +0.191    0.000     +0.059   0         0    2316.5x1447.7  eco-1
 metal-1        88dfec2  trial      not run   not run   not run  n/a       n/r  2316.5x1447.7  metal-1
+signoff-7      88dfec2  sign-off   +0.191    0.000     +0.059   0         0    2316.5x1447.7  signoff-7
+release-2      88dfec2  release    +0.191    0.000     +0.059   0         0    2316.5x1447.7  release-2
 =============  =======  =========  ========  ========  =======  ========  ===  =============  ============

@@ -74,6 +74,18 @@ database with one fill cell (``FILLER_0_0``) moved by one site gave::
 
 and exit status 1, which stops ``make id_eco`` before the ECO script.
 
+The 1.1 bench was seen to fail on bad inputs, each on a throwaway copy of
+the patched RTL, with every run ending in BENCH FAIL:
+
+- minor number 2: ``register 030 reads 52540102, expected 52540101``;
+- ``ID`` decoded at 0x034: ``AXI: unused address: register 034 reads
+  52540101, expected 00000000``;
+- the 1.0 RTL under the 1.1 bench: ``ID read held from the end of the AXI
+  reset: ID reads 00000000, expected 52540101``.
+
+With the patch as committed, the 11 bench runs passed in 7.6 s of
+simulation, and the unpatched 1.0 bench still passed on the 1.0 RTL.
+
 Before and after
 ----------------
 

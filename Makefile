@@ -5,7 +5,11 @@ include flow/config.mk
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-SETTINGS := flow/settings.tcl flow/config.mk
+# FLOW_SETTINGS names a derivative's settings file, read after flow/settings.tcl.
+FLOW_SETTINGS ?=
+export FLOW_SETTINGS
+
+SETTINGS := flow/settings.tcl flow/config.mk $(FLOW_SETTINGS)
 SDC      := constraints/flow.sdc constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 OPENROAD_RUN = $(OPENROAD) -no_init -exit -threads $(THREADS)
 
@@ -28,12 +32,14 @@ $(FLOW_DIR)/stamps/$(1).sha: FORCE
 	@sha256sum $(2) | cmp -s - $$@ || sha256sum $(2) > $$@
 endef
 
-$(eval $(call stamp,synth,flow/synth.tcl flow/abc.script flow/config.mk design.json $(RTL_FILES)))
-$(eval $(call stamp,floorplan,flow/floorplan.tcl $(SETTINGS) $(SDC)))
+SYNTH_SCRIPTS := flow/synth.tcl $(wildcard flow/*.script) flow/config.mk $(FLOW_SETTINGS)
+
+$(eval $(call stamp,synth,$(SYNTH_SCRIPTS) design.json $(RTL_FILES)))
+$(eval $(call stamp,floorplan,flow/floorplan.tcl flow/reset_ties.tcl $(SETTINGS) $(SDC)))
 $(eval $(call stamp,scan,flow/scan.tcl $(SETTINGS)))
 $(eval $(call stamp,pdn,flow/pdn.tcl $(SETTINGS)))
 $(eval $(call stamp,slices,flow/slices.tcl $(SETTINGS)))
-$(eval $(call stamp,place,flow/place.tcl $(SETTINGS) $(SDC)))
+$(eval $(call stamp,place,flow/place.tcl flow/reset_ties.tcl $(SETTINGS) $(SDC)))
 $(eval $(call stamp,cts,flow/cts.tcl flow/sram_branches.tcl $(SETTINGS) $(SDC)))
 $(eval $(call stamp,grt,flow/grt.tcl flow/sram_branches.tcl $(SETTINGS) $(SDC)))
 $(eval $(call stamp,route,flow/drt.tcl $(SETTINGS) $(SDC)))
@@ -182,10 +188,11 @@ $(HANDOFF)_shift.sdc: $(HANDOFF)_slow.lib
 	CORNER=slow MODE=shift $(OPENROAD_RUN) -log $(@D)/shift.log flow/handoff.tcl
 
 # POWER FEED POINTS
+SOURCES ?= signoff/$(DESIGN).sources.toml
 # Generated from the routed straps and committed, because the sign-off
 # configuration includes it.
 sources: $(FLOW_DIR)/final/$(DESIGN).odb
-	$(OPENROAD_RUN) scripts/power_sources.tcl
+	SOURCES=$(SOURCES) $(OPENROAD_RUN) scripts/power_sources.tcl
 
 # PROJECT CHECKS
 # Each writes its log under build/checks and fails on a miss.
@@ -213,7 +220,8 @@ utilization: $(FLOW_DIR)/final/$(DESIGN).odb
 # database only when its placement matches the released digest.
 ID_DIR     := build/id_register
 ID_SRC     := $(ID_DIR)/src
-ID_FLOW    := $(ID_DIR)/flow
+ID_FLOW    ?= $(ID_DIR)/flow
+ID_DIGEST  ?= eco/id_register/placement.digest
 ID_RTL     := $(addprefix $(ID_SRC)/,$(RTL_FILES))
 ID_HANDOFF  = $(ID_FLOW)/handoff/$(DESIGN)
 
@@ -223,7 +231,15 @@ id_copy:  $(ID_SRC)/design.json
 id_synth: $(ID_FLOW)/synth/$(DESIGN).v
 id_eco:   $(ID_FLOW)/final/$(DESIGN).odb
 
-$(ID_SRC)/design.json: FORCE
+# The copy is made again only when its sources change, so that a build of the
+# compact beside 1.1 never finds it half written.
+ID_COPY_INPUTS = design.json $(RTL_FILES) $(shell find tb -type f | sort) eco/id_register/id_register.patch eco/id_register/copy_design.py
+
+$(ID_DIR)/copy.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ID_COPY_INPUTS) | cmp -s - $@ || sha256sum $(ID_COPY_INPUTS) > $@
+
+$(ID_SRC)/design.json: $(ID_DIR)/copy.sha
 	@rm -rf $(ID_SRC) && mkdir -p $(ID_SRC)
 	@cp -r rtl tb design.json $(ID_SRC)/
 	patch -s -p1 -d $(ID_SRC) < eco/id_register/id_register.patch
@@ -231,15 +247,15 @@ $(ID_SRC)/design.json: FORCE
 
 $(ID_FLOW)/stamps/synth.sha: $(ID_SRC)/design.json FORCE
 	@mkdir -p $(@D)
-	@sha256sum flow/synth.tcl flow/abc.script flow/config.mk $(ID_SRC)/design.json $(ID_RTL) | cmp -s - $@ || \
-	  sha256sum flow/synth.tcl flow/abc.script flow/config.mk $(ID_SRC)/design.json $(ID_RTL) > $@
+	@sha256sum $(SYNTH_SCRIPTS) $(ID_SRC)/design.json $(ID_RTL) | cmp -s - $@ || \
+	  sha256sum $(SYNTH_SCRIPTS) $(ID_SRC)/design.json $(ID_RTL) > $@
 
 $(ID_FLOW)/synth/$(DESIGN).v: $(ID_FLOW)/stamps/synth.sha $(FLOW_DIR)/synth/parameters.txt
 	@mkdir -p $(@D)
 	FLOW_DIR=$(ID_FLOW) RTL_FILES="$(ID_RTL)" $(YOSYS) -c flow/synth.tcl -l $(@D)/synth.log > /dev/null
 	@cat $(@D)/cells.txt
 
-ID_ECO_INPUTS = eco/id_register/eco.tcl eco/id_register/placement_digest.tcl eco/id_register/placement.digest \
+ID_ECO_INPUTS = eco/id_register/eco.tcl eco/id_register/placement_digest.tcl $(ID_DIGEST) \
                 $(SETTINGS) constraints/flow.sdc
 
 $(ID_FLOW)/stamps/eco.sha: FORCE
@@ -249,9 +265,13 @@ $(ID_FLOW)/stamps/eco.sha: FORCE
 # The views and checks read the slice map of the 1.0 placement.
 $(ID_FLOW)/final/$(DESIGN).odb $(ID_FLOW)/final/$(DESIGN).gds $(ID_FLOW)/final/$(DESIGN).v &: \
     $(ID_FLOW)/stamps/eco.sha $(FLOW_DIR)/final/$(DESIGN).odb
-	@mkdir -p $(ID_FLOW)/final
-	DATABASE=$(FLOW_DIR)/final/$(DESIGN).odb DIGEST=eco/id_register/placement.digest LISTING_DIR=$(ID_FLOW)/digest \
+	@mkdir -p $(ID_FLOW)/final $(ID_FLOW)/digest
+ifneq ($(ID_DIGEST),)
+	DATABASE=$(FLOW_DIR)/final/$(DESIGN).odb DIGEST=$(ID_DIGEST) LISTING_DIR=$(ID_FLOW)/digest \
 	  $(OPENROAD_RUN) -log $(ID_FLOW)/digest/check.log eco/id_register/placement_digest.tcl
+else
+	@echo "DIGEST none: $(FLOW_DIR)/final/$(DESIGN).odb is not checked against a released placement" | tee $(ID_FLOW)/digest/check.log
+endif
 	ln -sfn $(abspath $(FLOW_DIR))/place $(ID_FLOW)/place
 	ln -sfn $(abspath $(FLOW_DIR))/slices $(ID_FLOW)/slices
 	START_DB=$(FLOW_DIR)/final/$(DESIGN).odb FLOW_DIR=$(ID_FLOW) \
@@ -287,10 +307,10 @@ id_port_check: $(ID_FLOW)/synth/$(DESIGN).v
 	python3 scripts/port_registers.py $< $(LIBERTY_SLOW)
 
 id_scan_shift: $(ID_FLOW)/final/$(DESIGN).odb
-	bash scripts/scan_shift.sh $(ID_FLOW)/final/$(DESIGN).v build/scan_shift_id
+	bash scripts/scan_shift.sh $(ID_FLOW)/final/$(DESIGN).v $(ID_FLOW)/checks/scan_shift
 
 id_reset_check: $(ID_SRC)/design.json
-	bash scripts/reset_four_state.sh build/reset_four_state_id $(ID_SRC)/rtl
+	bash scripts/reset_four_state.sh $(ID_FLOW)/checks/reset_four_state $(ID_SRC)/rtl
 
 id_clock_check: $(ID_FLOW)/final/$(DESIGN).odb
 	CHECK_DB=$< $(OPENROAD_RUN) scripts/clock_insertion.tcl
@@ -301,43 +321,98 @@ id_slice_check: $(ID_FLOW)/final/$(DESIGN).odb
 id_utilization: $(ID_FLOW)/final/$(DESIGN).odb
 	CHECK_DB=$< $(OPENROAD_RUN) scripts/utilization.tcl
 
+# COMPACT DERIVATIVE
+# The 1.0 RTL is built with flow/compact.tcl into a folder of its own, and
+# the 1.1 ECO then runs on its routed database. Its ECO checks no digest
+# until the compact is released.
+COMPACT_DIR     := build/compact
+COMPACT_FLOW    := $(COMPACT_DIR)/flow
+COMPACT_ID      := $(COMPACT_DIR)/id_register/flow
+COMPACT_THREADS ?= 7
+COMPACT_MAKE     = $(MAKE) --no-print-directory FLOW_DIR=$(COMPACT_FLOW) FLOW_SETTINGS=flow/compact.tcl \
+                   ID_FLOW=$(COMPACT_ID) ID_DIGEST= SOURCES=signoff/$(DESIGN)_compact.sources.toml \
+                   THREADS=$(COMPACT_THREADS)
+
+.PHONY: compact_place compact_early compact_build compact_utilization
+
+compact_place:
+	$(COMPACT_MAKE) place check_floorplan
+
+compact_early: compact_place
+	signoff run signoff/$(DESIGN)_compact.toml -j $(THREADS) --early $(COMPACT_FLOW)/place/$(DESIGN).odb \
+	  --out build/signoff/early_compact
+
+compact_build:
+	$(COMPACT_MAKE) finish sources id_synth id_eco id_handoff
+
+compact_utilization:
+	$(COMPACT_MAKE) check_floorplan
+	$(COMPACT_MAKE) id_utilization
+
 # SIGN-OFF
-# Release 1.0 is signed off while the ECO is built, then release 1.1, so that
-# the two runs overlap, with seven jobs each on a 15-core machine. The
-# project's checks run on both databases under their keys in signoff/pending.
-# Every step runs whatever the one before gave, and the target fails at the
-# end if any of them failed.
+# The compact's flow runs beside 1.0's. Release 1.0 is signed off while the
+# 1.1 ECO is built and the compact finishes, then 1.1 and the compact, so
+# that the three runs overlap with five jobs each on a 15-core machine. The
+# project's checks run on every database under their keys in
+# signoff/pending. Every step runs whatever the one before gave, and the
+# target fails at the end if any of them failed.
 .PHONY: signoff
 
-# SIGNOFF_ARGS=--record writes both runs' figures to runs/signoff.csv, after a
-# change that moves them.
+# SIGNOFF_ARGS=--record writes every run's figures to runs/signoff.csv, after
+# a change that moves them.
 SIGNOFF_ARGS ?=
-SIGNOFF_JOBS ?= 7
+SIGNOFF_JOBS ?= 5
 SIGNOFF_CHECKS = port_registers:port_check scan_shift:scan_shift reset_four_state:reset_check \
                  clock_insertion:clock_check slice_map:slice_check utilization:utilization \
                  id_port_registers:id_port_check id_scan_shift:id_scan_shift id_reset_four_state:id_reset_check \
                  id_clock_insertion:id_clock_check id_slice_map:id_slice_check id_utilization:id_utilization
+COMPACT_CHECKS = compact_port_registers:id_port_check compact_scan_shift:id_scan_shift \
+                 compact_reset_four_state:id_reset_check compact_clock_insertion:id_clock_check \
+                 compact_slice_map:id_slice_check
 
-signoff: finish handoff sources
+signoff: id_copy
 	@mkdir -p build/checks
-	@rm -f build/checks/signoff.status build/checks/signoff_id.log
+	@rm -f build/checks/signoff*.status build/checks/signoff_id.log build/checks/signoff_compact.log
 	@status=0; \
+	($(MAKE) --no-print-directory compact_build > build/checks/compact_build.log 2>&1; \
+	  echo $$? > build/checks/compact_build.status) & \
+	if ! $(MAKE) --no-print-directory finish handoff sources > build/checks/flow_build.log 2>&1; then \
+	  echo "FAIL  release 1.0 was not built (log build/checks/flow_build.log)"; \
+	  tail -5 build/checks/flow_build.log; \
+	  status=1; \
+	fi; \
 	(signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/checks/signoff.log 2>&1; \
 	  echo $$? > build/checks/signoff.status) & \
 	if $(MAKE) --no-print-directory id_synth id_eco id_handoff > build/checks/id_build.log 2>&1; then \
-	  signoff run signoff/$(DESIGN)_id.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/checks/signoff_id.log 2>&1 || status=1; \
+	  (signoff run signoff/$(DESIGN)_id.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/checks/signoff_id.log 2>&1; \
+	    echo $$? > build/checks/signoff_id.status) & \
 	else \
 	  echo "FAIL  the ECO of release 1.1 was not built (log build/checks/id_build.log)"; \
 	  tail -5 build/checks/id_build.log; \
 	  status=1; \
 	fi; \
+	while [ ! -f build/checks/compact_build.status ]; do sleep 20; done; \
+	if [ "$$(cat build/checks/compact_build.status)" = 0 ]; then \
+	  signoff run signoff/$(DESIGN)_compact.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/checks/signoff_compact.log 2>&1 || status=1; \
+	else \
+	  echo "FAIL  the compact was not built (log build/checks/compact_build.log)"; \
+	  tail -5 build/checks/compact_build.log; \
+	  status=1; \
+	fi; \
 	wait; \
-	cat build/checks/signoff.log; \
-	test "$$(cat build/checks/signoff.status)" = 0 || status=1; \
-	test -f build/checks/signoff_id.log && cat build/checks/signoff_id.log; \
+	for run in signoff signoff_id signoff_compact; do \
+	  test -f build/checks/$$run.log && cat build/checks/$$run.log; \
+	done; \
+	for run in signoff signoff_id; do \
+	  test "$$(cat build/checks/$$run.status 2>/dev/null)" = 0 || status=1; \
+	done; \
 	for pair in $(SIGNOFF_CHECKS); do \
 	  scripts/run_check.sh $${pair%%:*} build/checks/$${pair##*:}.log $(MAKE) --no-print-directory $${pair##*:} || status=1; \
 	done; \
+	for pair in $(COMPACT_CHECKS); do \
+	  scripts/run_check.sh $${pair%%:*} build/checks/compact_$${pair##*:}.log $(COMPACT_MAKE) $${pair##*:} || status=1; \
+	done; \
+	scripts/run_check.sh compact_utilization build/checks/compact_utilization.log $(MAKE) --no-print-directory compact_utilization || status=1; \
 	exit $$status
 
 # METAL-ONLY TRIAL

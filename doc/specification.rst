@@ -947,3 +947,154 @@ read path that already met hold. No antenna diode is expected, because every
 new net stays within about 100 um of the read flops. A new cell normally
 takes the place of a run of fill cells of exactly its width, and a remainder
 is filled with at most three fill cells where no exact run lies near.
+
+Compact derivative (release 1.1c)
+---------------------------------
+
+The compact derivative, ``rana_tnr-compact``, implements release 1.1 on a
+smaller outline. Its RTL, testbench and ``ID`` value (0x5254_0101) are those
+of release 1.1, metal-programmable release bits included, and every target
+of release 1.0 holds. Only the synthesis mapping, the reset ties and the
+outline change, and they are set by ``flow/compact.tcl``, which the flow
+reads after ``flow/settings.tcl``. It is built in two steps. The 1.0 RTL is
+implemented with the compact's settings in ``build/compact/flow``, and the
+1.1 ECO script then runs on that routed database and writes
+``build/compact/id_register/flow``.
+
+Area of release 1.0
+~~~~~~~~~~~~~~~~~~~
+
+The table splits the 1.0 area by class. It was written by
+``scripts/area_classes.tcl`` from the synthesized netlist, the placed
+database and the final database of the signed-off 1.0 build (run
+signoff-6). Flops count at their scan twin, as the floorplan counts them.
+
+==================  ======  =========  =========  =======  =========
+Class               Netlist            Placed     Final
+------------------  -----------------  ---------  ------------------
+\                   cells   um2        um2        cells    um2
+==================  ======  =========  =========  =======  =========
+macros              8       762,835    762,835    8        762,835
+flops (scan twin)   10,390  659,807    659,812    10,390   659,812
+clock gates         109     3,362      3,362      109      3,362
+ties                10,595  76,894     76,836     10,587   76,836
+logic               30,566  274,544    274,589    30,566   274,651
+synthesis buffers   10,206  83,305     0          0        0
+clock buffers                                     1,779    56,549
+hold cells                                        2,099    34,276
+repair buffers                         47,621     7,685    67,875
+antenna diodes                                    86       468
+fill                                              111,452  1,125,793
+==================  ======  =========  =========  =======  =========
+
+The floorplan removes the synthesis buffers and sizes the core from the
+remaining 1,014,607 um2 of cells and the macros. Of the ties, 9,160 hold the
+reset pin of a flop that has no reset, one tie a pin. They take 66,480 um2,
+which the 53% utilization turns into 125,400 um2 of core. The logic other
+than flops and ties is mapped for delay on every cone.
+
+Shared reset ties
+~~~~~~~~~~~~~~~~~
+
+In the compact a tie holds up to eight reset pins, the kit's fanout limit,
+and the pins of one tie lie within 80 um of each other, measured as the
+half perimeter of their bounding box. Eight reset-less flops at the
+design's average flop density fill a square of about 55 um, so 80 um lets
+most groups fill up while the tie net stays inside its flops' own
+neighbourhood. The net is a constant, so its length costs only wire: eight
+pins of 4.8 fF and up to about 110 um of wire.
+
+``flow/reset_ties.tcl`` forms the groups in the placement stage, after
+global placement and ``repair_tie_fanout``. It walks the reset pins in
+serpentine order over 40 um columns and closes a group when it has eight
+pins or the next pin would stretch it beyond the reach. One tie per group is
+kept and placed at the group's centre, and the others are removed. The
+ties of other constants (SRAM controls, unused outputs) are left to
+``repair_tie_fanout`` as in 1.0.
+
+A trial placement of the compact's netlist in the 1.0 floorplan gave 1,247
+ties for 9,160 pins, 7.35 pins a tie. The floorplan counts 7 pins a tie,
+1,309 ties, and the utilization check counts the ties that are left.
+
+Synthesis area recovery
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The compact maps with ABC's ``&nf`` (``flow/abc_compact.script``) in place of
+``map -B 0.9``. ``&nf`` first finds the best delay that the library allows
+for the deepest cone and then remaps every cone for area as long as its
+delay stays within that bound, with no relaxation. The cones on the critical
+depth keep their delay mapping and all others give up area. Buffering and
+sizing (``buffer``, ``upsize``, ``dnsize``) follow at the slow corner as in
+1.0. The recovery is accepted only if setup at placement stays within 5% of
+the period (0.417 ns), as for 1.0.
+
+==================================  ============  ============  ===========
+Mapping                             Logic (um2)   Logic cells   Placed clk
+                                                                WNS (ns)
+==================================  ============  ============  ===========
+``map -B 0.9`` (release 1.0)        274,544       30,566        +0.441
+``&nf`` (compact)                   262,011       21,548        +0.157
+``amap`` (area only)                245,439       27,038        -1.439
+==================================  ============  ============  ===========
+
+The placed figures are trial placements of each netlist in the 1.0
+floorplan (run synth-area-1). ``amap`` misses the 5% bound by a wide margin.
+A required time on ``map`` recovered at most 6,000 um2.
+
+Outline
+~~~~~~~
+
+The outline is counted as in 1.0: every flop at its scan twin, the ties, the
+other cells without synthesis buffers, and the macros, at 53% and 1.6:1.
+
+=====================================================  ============
+Item                                                   Area (um2)
+=====================================================  ============
+cells of the compact netlist, as the floorplan counts  1,002,128
+less 9,160 reset ties                                  -66,480
+plus 1,309 shared ties at 7 pins a tie                 +9,500
+macros                                                 762,835
+total                                                  1,707,983
+core at 53%                                            3,222,609
+=====================================================  ============
+
+The core is 375 rows (1,417.50 um) high and 4,725 sites (2,268.00 um) wide.
+With the die margins of 1.0 (18.24 um east and west, 11.34 um north and
+south) the die is 2,304.48 x 1,440.18 um, 3,318,866 um2, against
+3,459,835 um2 for release 1.0. Shared ties give about 107,500 um2 of core
+and the synthesis recovery about 23,500 um2.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan script places the macros from the core's edges by the rules
+of 1.0, so every macro keeps its edge, corner and orientation, the pins keep
+their order and edges, and ``clk`` stays at the south-west corner. The
+narrower core shortens the channels between the north and south macros.
+The slices are built under ``u_luma`` and ``u_cur`` by the same script, the
+clock trunk runs from ``clk`` to the sink centroid as in 1.0, and the power
+grid keeps its pitches.
+
+One rule changes. In 1.0 ``u_line1`` stood 60 um west of ``u_line2``, and the
+two halos (40 um on ``u_line2``'s pin edge and 20 um on ``u_line1``) filled
+that channel, so the lower 190 um of ``u_line2``'s pins faced no rows. Their
+nets ran out of the channel, and the worst of them kept only 4.1 fF of the
+SRAM's 64 fF output limit. In the compact the channel is 100 um wide, which
+leaves 40 um of rows in front of those pins. No SRAM pin edge then faces a
+channel without rows.
+
+Compact targets
+~~~~~~~~~~~~~~~
+
+Every target of release 1.0 holds for the compact. These are its own,
+stated before its first layout run and not moved after it. A miss is listed
+in ``signoff/pending`` with its figure.
+
+==================  ==========  ==================================================
+Figure              Bound       Derivation
+==================  ==========  ==================================================
+``die_area_um2``    3,320,000   the outline above, 3,318,866 um2, rounded up
+``power_mw``        66.1352     release 1.1 at the workload (run signoff-7)
+``cells_added``     100         the 1.1 ECO's bound
+``nets_rerouted``   130         the 1.1 ECO's bound
+==================  ==========  ==================================================

@@ -22,7 +22,22 @@ set dbu   [$block getDbUnitsPerMicron]
 set db    [ord::get_db]
 set cell_area  0.0
 set macro_area 0.0
+
+# Reset ties that a derivative shares count at the share it reaches.
+set shared_ties {}
+if {$reset_pins_per_tie > 1} {
+  source [file join [file dirname [info script]] reset_ties.tcl]
+  foreach entry [reset_tie_pins $block] {
+    dict set shared_ties [lindex $entry 1] 1
+  }
+  set tie_master [$db findMaster sg13g2_tiehi]
+  set tie_area   [expr {double([$tie_master getWidth]) * [$tie_master getHeight] / $dbu / $dbu}]
+  set cell_area  [expr {ceil([dict size $shared_ties] / $reset_tie_share) * $tie_area}]
+  puts [format "CORE %d reset ties counted as %.0f" [dict size $shared_ties] [expr {ceil([dict size $shared_ties] / $reset_tie_share)}]]
+}
+
 foreach inst [$block getInsts] {
+  if {[dict exists $shared_ties $inst]} continue
   set master [$inst getMaster]
   if {[dict exists $scan_twins [$master getName]]} {
     set master [$db findMaster [dict get $scan_twins [$master getName]]]
@@ -120,9 +135,9 @@ lassign $size(u_line2) line2_width line2_height
 set x(u_line2) [snap_x [expr {$core_x1 - $line2_width}]]
 set y(u_line2) [snap_y $core_y0]
 
-# South edge: second line bank against the third one's pin halo, vectors west of centre.
+# South edge: second line bank west of the third one's pin channel, vectors west of centre.
 lassign $size(u_line1) line1_width line1_height
-set x(u_line1) [snap_x [expr {$x(u_line2) - $pin_gap - $line1_width}]]
+set x(u_line1) [snap_x [expr {$x(u_line2) - $line_channel - $line1_width}]]
 set y(u_line1) [snap_y $core_y0]
 lassign $size(u_vec) vec_width vec_height
 set x(u_vec) [snap_x [expr {$core_x0 + 0.4 * ($core_x1 - $core_x0) - $vec_width / 2}]]

@@ -135,6 +135,10 @@ check_constraints
 buffer_ports -inputs -outputs
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
+if {$reset_pins_per_tie > 1} {
+  source [file join [file dirname [info script]] reset_ties.tcl]
+  cluster_reset_ties
+}
 estimate_parasitics -placement
 repair_design
 

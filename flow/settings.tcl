@@ -29,6 +29,7 @@ set die_margin_y     11.34             ;# three rows
 set die_margin_x     18.24             ;# 38 sites, 1.6 times the row margin
 set halo_pin_side    40.0
 set halo_other       20.0
+set line_channel     60.0              ;# u_line1 to u_line2, both halos and no rows
 set min_row_sites    20
 
 # Scan twins, which size the core before the flops are swapped.
@@ -77,6 +78,12 @@ set pin_depth            1.0
 # PLACEMENT
 set place_density  0.65
 set chain_band     60.0
+
+# Reset pins of flops without a reset, one tie each as hilomap maps them
+set reset_pins_per_tie 1
+set reset_tie_reach    0.0
+set reset_tie_band     0.0
+set reset_tie_share    1.0             ;# pins a tie that the floorplan counts
 
 # SCAN
 set scan_chains    8
@@ -178,4 +185,11 @@ proc write_stage {stage} {
   global flow_dir design
   file mkdir $flow_dir/$stage
   write_db $flow_dir/$stage/$design.odb
+}
+
+# DERIVATIVE
+# A derivative's own settings file, named by FLOW_SETTINGS, replaces the
+# values above where it differs.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
 }

@@ -6,6 +6,10 @@ set cell_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set macros   {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
               RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set abc_script [file dirname [info script]]/abc.script
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}
 
 # LIBRARIES
 read_liberty -lib $cell_lib
@@ -41,7 +45,7 @@ puts $constraints "set_load 6.0"
 close $constraints
 
 setundef -zero
-abc -script [file dirname [info script]]/abc.script -liberty $cell_lib {*}$dont_use_args \
+abc -script $abc_script -liberty $cell_lib {*}$dont_use_args \
     -constr $flow_dir/abc.constr -D 8333
 splitnets
 opt_clean -purge

@@ -72,6 +72,9 @@ dict for {name points} $sources {
   lappend lines "\]"
 }
 set path signoff/$design.sources.toml
+if {[info exists ::env(SOURCES)] && $::env(SOURCES) ne ""} {
+  set path $::env(SOURCES)
+}
 set file [open $path w]
 puts $file [join $lines "\n"]
 close $file

@@ -104,7 +104,7 @@ bench: id_copy
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench
 	signoff run signoff/$(DESIGN)_id.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/bench_id
 
-ci: model bench place check_floorplan early
+ci: model bench place check_floorplan early compact_early
 	scripts/run_check.sh port_registers build/checks/port_check.log $(MAKE) --no-print-directory port_check
 
 # CLOCK TREE, ROUTING AND FINISHING

@@ -334,3 +334,80 @@ and the sign-off command's help, working cases through the ECO section.
        the ECO starts.
      - ``make id_eco`` on a clean checkout (run signoff-7). Seen to fail on a
        1.0 database with one fill cell moved by one site (run eco-1)
+
+Review of the compact derivative plan
+-------------------------------------
+
+The plan for the compact derivative (area recovery on a smaller outline)
+was read by a reader who had no part in it, with the requirements, the
+whole plan and the sign-off command's help. The area arithmetic was
+recomputed and the build and sign-off of the compact were worked through.
+No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case on the old plan
+     - Severity
+     - Fix
+     - Covered by
+   * - 28
+     - The plan put the power sources among the shared settings and gave the
+       compact its own as well. One included file cannot override another
+       (``power.sources.VDD is already set, to another value, by an included
+       file``, SIGNOFF ERROR), so every compact run failed, CI's ``--early``
+       included. Without its own sources the compact would be fed at 1.0's
+       points, some of them outside its die.
+     - high
+     - Each configuration includes the sources file of its own outline, and
+       none is shared. ``scripts/power_sources.tcl`` writes
+       ``signoff/rana_tnr_compact.sources.toml`` from the compact's routed
+       database.
+     - ``signoff run signoff/rana_tnr_compact.toml --early`` in CI, and
+       ``ir`` in the compact's sign-off run
+   * - 29
+     - Run unchanged, the 1.1 ECO either checked the compact database
+       against the 1.0 digest and stopped, so no compact GDS was made, or
+       opened the 1.0 database and wrote 1.1's folder while 1.1 was built
+       beside it.
+     - high
+     - Make passes the start database, the output folder and the digest,
+       with 1.1's as defaults. The 1.0 digest guards only 1.1's ECO. The
+       compact's ECO checks no digest before the compact is released and
+       says so in its log.
+     - A clean ``make signoff`` that builds 1.1 and the compact side by
+       side, with the 1.0 digest passing and both ECO reports in their own
+       folders
+   * - 30
+     - 70,399 um2 of ties at eight pins a tie give a 53% core of
+       3,237,440 um2 and, with 1.0's margins, a die of 3,341,780 um2, over
+       the plan's bound of 3,340,000 um2. At six pins a tie it is
+       3,347,400 um2.
+     - medium
+     - The specification derives the bound from the compact's netlist,
+       1.0's margins and the tie share reached, before the first layout
+       run (3,320,000 um2, with the synthesis recovery included).
+     - Goal ``die_area_um2`` in the compact's sign-off run
+   * - 31
+     - ``hilomap`` maps one tie per bit or one for the module, and
+       ``repair_tie_fanout`` gives every load its own tie. A netlist grouped
+       in synthesis was split back to about 9,700 ties at placement, which
+       put a core sized without them at 54.9% and failed the utilization
+       check, or left one tie on 9,700 pins against the fanout limit of 8.
+     - medium
+     - ``flow/reset_ties.tcl``, run only in the compact's placement stage,
+       groups the reset pins by eight within 80 um. The floorplan counts
+       the ties that it is expected to leave, and the utilization check
+       counts those that it left.
+     - The utilization check and the command's fanout check on the
+       compact's placed and routed databases
+   * - 32
+     - ``make signoff`` recorded only 1.0 and 1.1, and CI cannot record, so
+       the compact's ``record`` check failed on "no row for
+       rana_tnr-compact".
+     - low
+     - ``make signoff`` records all three configurations, and the rows are
+       committed with the first passing run.
+     - ``record`` in the compact's release run

@@ -1075,13 +1075,17 @@ The slices are built under ``u_luma`` and ``u_cur`` by the same script, the
 clock trunk runs from ``clk`` to the sink centroid as in 1.0, and the power
 grid keeps its pitches.
 
-One rule changes. In 1.0 ``u_line1`` stood 60 um west of ``u_line2``, and the
-two halos (40 um on ``u_line2``'s pin edge and 20 um on ``u_line1``) filled
-that channel, so the lower 190 um of ``u_line2``'s pins faced no rows. Their
-nets ran out of the channel, and the worst of them kept only 4.1 fF of the
-SRAM's 64 fF output limit. In the compact the channel is 100 um wide, which
-leaves 40 um of rows in front of those pins. No SRAM pin edge then faces a
-channel without rows.
+Two rules change, both about channels that the halos fill. In 1.0
+``u_line1`` stood 60 um west of ``u_line2``, and the two halos (40 um on
+``u_line2``'s pin edge and 20 um on ``u_line1``) filled that channel, so 102
+of ``u_line2``'s 346 signal pins faced no rows. Their nets ran out of the
+channel, and the worst of them kept only 4.1 fF of the SRAM's 64 fF output
+limit. In the same way ``u_cur`` stood 60 um under ``u_ref0``, and 70 of
+``u_ref0``'s 264 signal pins faced only the two halos. In the compact both
+channels are 100 um wide, which leaves 40 um of rows in front of those pins.
+``scripts/check_floorplan.tcl`` then holds every SRAM signal pin to a row
+5 um beyond its halo (``pin_rows``). The check binds only in the compact,
+and in 1.0 it reports the two channels above.
 
 Compact targets
 ~~~~~~~~~~~~~~~

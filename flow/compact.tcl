@@ -2,9 +2,11 @@
 set abc_script flow/abc_compact.script
 
 # FLOORPLAN
-# Rows in the channel between u_line1 and u_line2, so that the lower pins of
-# u_line2 face cells and not only the two halos.
-set line_channel 100.0
+# Rows in the channels under u_ref0 and beside u_line2, so that every SRAM
+# pin faces cells and not only two halos.
+set cur_channel   100.0
+set line_channel  100.0
+set pin_edge_rows 1
 
 # RESET TIES
 # Up to eight reset pins a tie, the kit's fanout limit, within 80 um of half

@@ -128,7 +128,7 @@ set y(u_line0) [snap_y [expr {$core_y1 - $line_height}]]
 # West edge: current tiles under the reference banks' pin channel.
 lassign $size(u_cur) cur_width cur_height
 set x(u_cur) [snap_x $core_x0]
-set y(u_cur) [snap_y [expr {$y(u_ref0) - $pin_gap - $cur_height}]]
+set y(u_cur) [snap_y [expr {$y(u_ref0) - $cur_channel - $cur_height}]]
 
 # East edge, south corner: third line bank facing the demosaic.
 lassign $size(u_line2) line2_width line2_height

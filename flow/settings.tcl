@@ -29,7 +29,9 @@ set die_margin_y     11.34             ;# three rows
 set die_margin_x     18.24             ;# 38 sites, 1.6 times the row margin
 set halo_pin_side    40.0
 set halo_other       20.0
+set cur_channel      60.0              ;# u_cur to u_ref0, both halos and no rows
 set line_channel     60.0              ;# u_line1 to u_line2, both halos and no rows
+set pin_edge_rows    0                 ;# rows in front of every SRAM pin edge
 set min_row_sites    20
 
 # Scan twins, which size the core before the flops are swapped.

@@ -191,6 +191,51 @@ foreach row [$block getRows] {
 }
 result keepouts $faults
 
+# ROWS IN FRONT OF SRAM PINS
+# The point 5 um beyond the halo in front of every SRAM signal pin must lie
+# on a row. Release 1.0 leaves the lower pins of u_line2 facing the halos of
+# the channel beside u_line1, so the check binds only where pin_edge_rows
+# is set.
+set faults {}
+foreach {wrapper orient facing} $macro_plan {
+  if {![info exists place($wrapper)]} continue
+  lassign $place($wrapper) x0 y0 x1 y1
+  set reach [expr {$halo_pin_side + 5.0}]
+  set points {}
+  foreach iterm [[$block findInst $wrapper.u_macro] getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    lassign [box_um [$iterm getBBox]] px0 py0 px1 py1
+    switch $facing {
+      north { lappend points [expr {($px0 + $px1) / 2}] [expr {$y1 + $reach}] }
+      south { lappend points [expr {($px0 + $px1) / 2}] [expr {$y0 - $reach}] }
+      east  { lappend points [expr {$x1 + $reach}] [expr {($py0 + $py1) / 2}] }
+      west  { lappend points [expr {$x0 - $reach}] [expr {($py0 + $py1) / 2}] }
+    }
+  }
+  set missing 0
+  foreach {x y} $points {
+    set on_row 0
+    foreach row [$block getRows] {
+      lassign [box_um [$row getBBox]] rx0 ry0 rx1 ry1
+      if {$x >= $rx0 && $x <= $rx1 && $y >= $ry0 && $y <= $ry1} {
+        set on_row 1
+        break
+      }
+    }
+    if {!$on_row} {
+      incr missing
+    }
+  }
+  if {$missing} {
+    lappend faults [format "%s: %d of %d signal pins face no row" $wrapper $missing [expr {[llength $points] / 2}]]
+  }
+}
+if {$pin_edge_rows} {
+  result pin_rows $faults
+} else {
+  puts "SKIP pin_rows, not required in this build: [join $faults {; }]"
+}
+
 # PINS
 set sides {
   cur_* west ref_* west wb_* west

@@ -321,6 +321,12 @@ id_slice_check: $(ID_FLOW)/final/$(DESIGN).odb
 id_utilization: $(ID_FLOW)/final/$(DESIGN).odb
 	CHECK_DB=$< $(OPENROAD_RUN) scripts/utilization.tcl
 
+ID_PICTURE ?= doc/images/rana_tnr_id_routed.png
+
+id_picture: $(ID_FLOW)/final/$(DESIGN).gds scripts/layout_routed.py
+	$${PYTHON_EXE:-python3} scripts/layout_routed.py $< $(ID_PICTURE) \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
 # COMPACT DERIVATIVE
 # The 1.0 RTL is built with flow/compact.tcl into a folder of its own, and
 # the 1.1 ECO then runs on its routed database. Its ECO checks no digest
@@ -330,10 +336,10 @@ COMPACT_FLOW    := $(COMPACT_DIR)/flow
 COMPACT_ID      := $(COMPACT_DIR)/id_register/flow
 COMPACT_THREADS ?= 7
 COMPACT_MAKE     = $(MAKE) --no-print-directory FLOW_DIR=$(COMPACT_FLOW) FLOW_SETTINGS=flow/compact.tcl \
-                   ID_FLOW=$(COMPACT_ID) ID_DIGEST= SOURCES=signoff/$(DESIGN)_compact.sources.toml \
+                   ID_FLOW=$(COMPACT_ID) ID_DIGEST=$(wildcard $(COMPACT_DIGEST)) SOURCES=signoff/$(DESIGN)_compact.sources.toml \
                    THREADS=$(COMPACT_THREADS)
 
-.PHONY: compact_place compact_early compact_build compact_utilization
+.PHONY: compact_place compact_early compact_build compact_digest compact_picture compact_utilization
 
 compact_place:
 	$(COMPACT_MAKE) place check_floorplan
@@ -344,6 +350,17 @@ compact_early: compact_place
 
 compact_build:
 	$(COMPACT_MAKE) finish sources id_synth id_eco id_handoff
+
+# The compact's released placement, from the routed database before its ECO,
+# is committed here. Once it is, the compact's ECO checks it.
+COMPACT_DIGEST := eco/compact/placement.digest
+
+compact_digest:
+	DATABASE=$(COMPACT_FLOW)/final/$(DESIGN).odb DIGEST=$(COMPACT_DIGEST) LISTING_DIR=$(COMPACT_ID)/digest WRITE=1 \
+	  RELEASED="the compact derivative (release 1.1c)" $(OPENROAD_RUN) eco/id_register/placement_digest.tcl
+
+compact_picture:
+	$(COMPACT_MAKE) ID_PICTURE=doc/images/rana_tnr_compact_routed.png id_picture
 
 compact_utilization:
 	$(COMPACT_MAKE) check_floorplan

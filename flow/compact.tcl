@@ -8,6 +8,9 @@ set cur_channel   100.0
 set line_channel  100.0
 set pin_edge_rows 1
 
+# REPAIR
+set slice_keep_masters 1
+
 # RESET TIES
 # Up to eight reset pins a tie, the kit's fanout limit, within 80 um of half
 # perimeter. The floorplan counts seven pins a tie, the share that the trial

@@ -532,10 +532,12 @@ check_constraints
 estimate_parasitics -placement
 
 # TIMING REPAIR
+set slice_masters [slice_masters]
 repair_design
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 source [file join [file dirname [info script]] sram_branches.tcl]
 repair_timing -hold -hold_margin 0.05
+restore_slice_masters $slice_masters
 detailed_placement
 check_placement -verbose
 global_connect

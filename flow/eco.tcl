@@ -23,7 +23,9 @@ global_route -start_incremental
 
 source [file join [file dirname [info script]] sram_branches.tcl]
 source [file join [file dirname [info script]] sram_outputs.tcl]
+set slice_masters [slice_masters]
 repair_timing -hold -hold_margin 0.06
+restore_slice_masters $slice_masters
 
 set touched {}
 foreach inst [$block getInsts] {

@@ -22,10 +22,12 @@ global_route -congestion_iterations 50 -congestion_report_file $flow_dir/grt/con
 # less hold and 85 ps less setup than this estimate, hence the margins and
 # the repeaters on long wires.
 estimate_parasitics -global_routing
+set slice_masters [slice_masters]
 repair_design -slew_margin 40 -cap_margin 50 -max_wire_length 400
 repair_timing -setup -setup_margin 0.15 -repair_tns 100
 source [file join [file dirname [info script]] sram_branches.tcl]
 repair_timing -hold -hold_margin 0.1
+restore_slice_masters $slice_masters
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/grt/congestion_repair.rpt

@@ -140,7 +140,9 @@ if {$reset_pins_per_tie > 1} {
   cluster_reset_ties
 }
 estimate_parasitics -placement
+set slice_masters [slice_masters]
 repair_design
+restore_slice_masters $slice_masters
 
 # DETAILED PLACEMENT
 detailed_placement

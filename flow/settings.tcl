@@ -81,6 +81,10 @@ set pin_depth            1.0
 set place_density  0.65
 set chain_band     60.0
 
+# Repair may resize a fixed slice register into its neighbour's site, so a
+# derivative can put each one back to its own master after repair.
+set slice_keep_masters 0
+
 # Reset pins of flops without a reset, one tie each as hilomap maps them
 set reset_pins_per_tie 1
 set reset_tie_reach    0.0
@@ -181,6 +185,36 @@ proc load_stage {stage} {
   set_dont_use $dont_use
   set_parasitics
   set_routing_layers -signal $signal_layers -clock $signal_layers
+}
+
+proc slice_masters {} {
+  global slice_keep_masters flow_dir
+  set masters {}
+  if {!$slice_keep_masters} {
+    return $masters
+  }
+  set block [ord::get_db_block]
+  set map [open $flow_dir/slices/slice_map.csv]
+  gets $map
+  while {[gets $map line] >= 0} {
+    set inst [$block findInst [lindex [split $line ,] 0]]
+    dict set masters $inst [$inst getMaster]
+  }
+  close $map
+  return $masters
+}
+
+proc restore_slice_masters {masters} {
+  set restored 0
+  dict for {inst master} $masters {
+    if {[$inst getMaster] ne $master} {
+      $inst swapMaster $master
+      incr restored
+    }
+  }
+  if {[dict size $masters]} {
+    puts "SLICES $restored registers back to their own master"
+  }
 }
 
 proc write_stage {stage} {

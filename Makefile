@@ -339,7 +339,7 @@ COMPACT_MAKE     = $(MAKE) --no-print-directory FLOW_DIR=$(COMPACT_FLOW) FLOW_SE
                    ID_FLOW=$(COMPACT_ID) ID_DIGEST=$(wildcard $(COMPACT_DIGEST)) SOURCES=signoff/$(DESIGN)_compact.sources.toml \
                    THREADS=$(COMPACT_THREADS)
 
-.PHONY: compact_place compact_early compact_build compact_digest compact_picture compact_utilization
+.PHONY: compact_place compact_early compact_build compact_digest compact_picture compact_compare compact_utilization
 
 compact_place:
 	$(COMPACT_MAKE) place check_floorplan
@@ -361,6 +361,10 @@ compact_digest:
 
 compact_picture:
 	$(COMPACT_MAKE) ID_PICTURE=doc/images/rana_tnr_compact_routed.png id_picture
+
+# How the compact's views differ from those of release 1.1
+compact_compare:
+	python3 scripts/compare_views.py $(ID_DIR)/flow $(COMPACT_ID)
 
 compact_utilization:
 	$(COMPACT_MAKE) check_floorplan

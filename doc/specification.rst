@@ -910,7 +910,11 @@ The select decodes ``ar_word`` equal to 0x00C with two ``sg13g2_nor4_1`` and
 one ``sg13g2_and4_1``. It drives 22 gates, above the kit's fanout limit of 8,
 so three ``sg13g2_buf_2`` drive at most eight gates each. In all, the ECO
 adds 60 cells: 3 for the decode, 3 buffers, 16 release gates, 32 ties and 6
-block-code gates.
+block-code gates. An address bit that already drives eight pins would exceed the
+limit with its decode input. The ECO script then puts an ``sg13g2_buf_1``
+beside the decode gate, which drives the decode input and the old load
+nearest to it. No address bit of release 1.0 needs one, and two of the
+compact do (``ar_word[0]`` and ``ar_word[1]``).
 
 ECO targets
 ~~~~~~~~~~~

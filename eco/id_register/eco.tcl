@@ -304,6 +304,46 @@ place_in_fill [lindex $decode 0] $word_x $word_y
 place_in_fill [lindex $decode 2] $word_x $word_y
 place_in_fill $and [expr {($word_x + $buffer_x) / 2}] [expr {($word_y + $buffer_y) / 2}]
 
+# ADDRESS FANOUT
+# A decode input can take an address bit over the kit's fanout limit of 8.
+# A buffer beside the decode gate then drives the decode pin and the old load
+# nearest to it, so the address flop keeps its count.
+set fanout_buffers 0
+foreach net [concat $ones $zeros] {
+  set loads {}
+  set decode_pin ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[string match ${prefix}_decode* [[$iterm getInst] getName]]} {
+      set decode_pin $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] < 8 || $decode_pin eq ""} continue
+  lassign [[$decode_pin getInst] getLocation] decode_x decode_y
+  set nearest ""
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {abs($x - $decode_x) + abs($y - $decode_y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $iterm
+      set best $distance
+    }
+  }
+  set buffer [add_cell sg13g2_buf_1 ${prefix}_fanout_buffer_$fanout_buffers]
+  set branch [add_net ${prefix}_fanout_$fanout_buffers]
+  connect $buffer A $net
+  connect $buffer X $branch
+  foreach iterm [list $decode_pin $nearest] {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  place_in_fill $buffer $decode_x $decode_y
+  incr fanout_buffers
+}
+puts "ECO $fanout_buffers address fanout buffers"
+
 # HOLD
 # Only the flops behind the new gates have new paths. One delay cell goes in
 # front of any whose hold slack with placement parasitics is under the margin.
@@ -328,13 +368,24 @@ foreach member $gates {
 
 # ELECTRICAL
 # The new nets are short and the buffers take eight loads at most; this
-# confirms it before routing.
+# confirms it before routing, with the fanout of every touched net.
 utl::redirectStringBegin
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set electrical [utl::redirectStringEnd]
 if {[string first $prefix $electrical] >= 0} {
   puts $electrical
   error "electrical limits broken beside the new cells"
+}
+foreach net [concat $new_nets $changed_nets] {
+  set load_count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr load_count
+    }
+  }
+  if {$load_count > 8} {
+    error "[$net getName] drives $load_count pins, over the fanout limit of 8"
+  }
 }
 
 check_placement -verbose

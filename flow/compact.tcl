@@ -11,6 +11,12 @@ set pin_edge_rows 1
 # REPAIR
 set slice_keep_masters 1
 
+# POWER
+# The &nf mapping uses 2,644 mux2 and 958 mux4 cells where 1.0 has 589 and
+# none, which costs about 1.1 mW of internal power at the workload.
+# Downsizing on paths with slack at global route wins it back.
+set power_recovery 1
+
 # RESET TIES
 # Up to eight reset pins a tie, the kit's fanout limit, within 80 um of half
 # perimeter. The floorplan counts seven pins a tie, the share that the trial

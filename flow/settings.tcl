@@ -81,6 +81,10 @@ set pin_depth            1.0
 set place_density  0.65
 set chain_band     60.0
 
+# A derivative can trade setup slack beyond the margin for power at global
+# route, by downsizing cells on paths with slack.
+set power_recovery 0
+
 # Repair may resize a fixed slice register into its neighbour's site, so a
 # derivative can put each one back to its own master after repair.
 set slice_keep_masters 0

@@ -6,7 +6,9 @@ before the clock tree it uses estimated parasitics and ideal clocks. In the
 DRC column, n/r marks a run that stopped before DRC or left it out; "met" marks a slack
 that the sign-off command passed without the figure being copied here.
 From run eco-1 on, the hold column gives release 1.1; signoff-7 gave
-+0.060 ns for release 1.0.
++0.060 ns for release 1.0. From run synth-area-1 on, the rows give the
+compact derivative, and synth-area-1 gives the chosen mapping's trial
+placement in the 1.0 floorplan.
 
 =============  =======  =========  ========  ========  =======  ========  ===  =============  ============
 run            commit   stage      WNS (ns)  TNS (ns)  hold     overflow  DRC  core (um)      record
@@ -30,4 +32,8 @@ eco-1          88dfec2  1.1 ECO    +0.191    0.000     +0.059   0         0    2
 metal-1        88dfec2  trial      not run   not run   not run  n/a       n/r  2316.5x1447.7  metal-1
 signoff-7      88dfec2  sign-off   +0.191    0.000     +0.059   0         0    2316.5x1447.7  signoff-7
 release-2      88dfec2  release    +0.191    0.000     +0.059   0         0    2316.5x1447.7  release-2
+synth-area-1   16aefce  placement  +0.157    0.000     not run  not run   n/a  2310.2x1444.0  synth-area-1
+compact-1      b14aab4  global rt  +0.094    0.000     +0.086   0         n/a  2268.0x1417.5  compact-1
+compact-2      579a556  global rt  +0.003    0.000     +0.097   0         n/a  2268.0x1417.5  compact-2
+signoff-8      579a556  sign-off   +0.484    0.000     +0.048   0         0    2268.0x1417.5  signoff-8
 =============  =======  =========  ========  ========  =======  ========  ===  =============  ============

@@ -1,5 +1,8 @@
 # SYNTHESIS
-set abc_script flow/abc_compact.script
+# &nf maps the ready logic of the AXI valid inputs three gates deep. Their
+# cones keep the mapping of 1.0, which holds them to two.
+set abc_script       flow/abc_compact.script
+set port_cone_script flow/abc.script
 
 # FLOORPLAN
 # Rows in the channels under u_ref0 and beside u_line2, so that every SRAM

@@ -7,6 +7,7 @@ set macros   {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
               RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set abc_script [file dirname [info script]]/abc.script
+set port_cone_script ""
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
   source $::env(FLOW_SETTINGS)
 }
@@ -45,6 +46,15 @@ puts $constraints "set_load 6.0"
 close $constraints
 
 setundef -zero
+
+# A derivative may map the logic from the input ports to their first
+# registers, with its whole input cone, by another script, so that every
+# input still reaches a register through at most two gates.
+if {$port_cone_script ne ""} {
+  select -set port_cones i:* {%co*:-[Q,A_DOUT,B_DOUT,GCLK]} {t:$_*} %i {%ci*:-[Q,A_DOUT,B_DOUT,GCLK]} {t:$_*} %i
+  abc -script $port_cone_script -liberty $cell_lib {*}$dont_use_args \
+      -constr $flow_dir/abc.constr -D 8333 @port_cones
+}
 abc -script $abc_script -liberty $cell_lib {*}$dont_use_args \
     -constr $flow_dir/abc.constr -D 8333
 splitnets

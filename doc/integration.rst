@@ -276,3 +276,77 @@ The release number sits in metal. Each of the 16 release bits has an
 ``sg13g2_tiehi`` and an ``sg13g2_tielo`` beside its gate, so a later number
 is set by rewiring Metal1 to Metal5 and their vias, and the base layers of
 1.1 serve it unchanged (run metal-1).
+
+Compact derivative (release 1.1c)
+---------------------------------
+
+The compact derivative, ``rana_tnr-compact``, has the function of release
+1.1 on a smaller outline. Its RTL and testbench are those of 1.1, and ``ID``
+at 0x030 reads 0x5254_0101, so software sees release 1.1 and uses its
+programming model. The release bits stay programmable in metal as in 1.1.
+The figures of this section come from run signoff-9, and ``make
+compact_build`` writes the views into
+``build/compact/id_register/flow/handoff/``. ``make compact_compare`` prints
+how they differ from those of 1.1.
+
+These stay as in releases 1.0 and 1.1:
+
+* ports, their directions and widths, and the pin order on each edge (DMA
+  streams west, RGB east, AXI4-Lite and scan south, ``clk`` and ``rst_n`` at
+  the south-west corner), on the same layers and with the same pin size
+* clocks, resets and their minimum lengths, the two modes, the eight scan
+  chains and their ports
+* function, registers and the ``ID`` value
+* the supply pins on the vertical TopMetal1 straps (4.0 um wide, each net
+  every 40 um), and the assumed chip TopMetal2 straps
+
+These differ:
+
+=============  ===============================================================
+View           Compact against release 1.1
+=============  ===============================================================
+LEF            outline 2304.48 x 1440.18 um (3.32 mm2) in place of 2352.96 x
+               1470.42 um. Pins keep their edges and order, but the spans
+               shrink with the edges: west 34.02 to 585.90 um (was 34.44 to
+               657.30), south 20.64 to 694.56 um (was 20.64 to 713.76), east
+               818.58 to 1213.38 um (was 818.58 to 1243.20). The largest move
+               is 71.4 um, on the west edge. The pin map follows below.
+feed points    784 VDD and 798 VSS crossings of 56 TopMetal1 straps with 14
+               chip straps, in place of 870 and 812 of 58 straps with 15
+GDS, netlists  a new layout: 45,808 placed cells, 9,160 reset pins on 1,264
+               shared ties, and the ECO's 62 cells with two address buffers
+Liberty        the same pins and arcs with new values. 778 of the 1,170 slow
+               tables move by more than 20 ps, the most 939 ps (setup of
+               ``scan_in[0]``)
+SPEF           new parasitics for every net
+SDC            the same constraints
+slice map      the same registers, on new sites
+=============  ===============================================================
+
+The Liberty models must replace 1.1's, because the port timing moves. At the
+slow corner the worst DMA output (``cur_ready``) now leaves 3.816 ns after
+the clock edge at the pin, where 1.1's worst took 3.031 ns, and still meets
+its 3.3 ns budget with 0.967 ns to spare. The port timing summaries in the
+hand-off folder give every port group at each corner.
+
+The chip balances against the compact's own ``clk`` insertion, measured as
+for 1.0 on the ECO database (``make compact_build`` then the
+``compact_clock_insertion`` check, and ``CLOCK_CORNER=fast``):
+
+=========  ======  =========  =========  =========  ========
+Clock      Corner  Min (ns)   Mean (ns)  Max (ns)   Skew
+=========  ======  =========  =========  =========  ========
+``clk``    slow    1.855      2.051      2.209      0.354
+``clk``    fast    0.878      0.961      1.082      0.204
+``aclk``   slow    0.719      0.976      1.020
+``aclk``   fast    0.329      0.446      0.468
+=========  ======  =========  =========  =========  ========
+
+At the slow corner the mean ``clk`` insertion is 0.128 ns later than in 1.1
+and the skew 0.076 ns smaller. The cause of the later insertion was not
+traced. The compact's static IR drop is 0.042% (0.51 mV at most) at the
+same feed pattern, and its workload power 66.4 mW (15.7 mW clock, 8.1 mW
+SRAMs), 0.27 mW above 1.1's and above the compact's own bound, which is
+still open.
+
+.. include:: pin_map_compact.rst

@@ -1045,6 +1045,14 @@ The placed figures are trial placements of each netlist in the 1.0
 floorplan (run synth-area-1). ``amap`` misses the 5% bound by a wide margin.
 A required time on ``map`` recovered at most 6,000 um2.
 
+The logic from the input ports to their first registers, together with its
+whole input cone back to registers and SRAM outputs (79 gates), keeps 1.0's
+mapping. ``&nf`` put ``axi_arvalid``, ``axi_awvalid`` and ``axi_wvalid``
+three gates before their registers (run signoff-8), against the port rule of
+at most two, and 1.0's script applied to the port cones alone still gave
+three. With the input cones included it gives two, and the netlist is
+154 um2 smaller than with ``&nf`` throughout.
+
 Outline
 ~~~~~~~
 
@@ -1054,12 +1062,12 @@ other cells without synthesis buffers, and the macros, at 53% and 1.6:1.
 =====================================================  ============
 Item                                                   Area (um2)
 =====================================================  ============
-cells of the compact netlist, as the floorplan counts  1,002,128
+cells of the compact netlist, as the floorplan counts  1,001,974
 less 9,160 reset ties                                  -66,480
 plus 1,309 shared ties at 7 pins a tie                 +9,500
 macros                                                 762,835
-total                                                  1,707,983
-core at 53%                                            3,222,609
+total                                                  1,707,829
+core at 53%                                            3,222,319
 =====================================================  ============
 
 The core is 375 rows (1,417.50 um) high and 4,725 sites (2,268.00 um) wide.
@@ -1090,6 +1098,30 @@ channels are 100 um wide, which leaves 40 um of rows in front of those pins.
 ``scripts/check_floorplan.tcl`` then holds every SRAM signal pin to a row
 5 um beyond its halo (``pin_rows``). The check binds only in the compact,
 and in 1.0 it reports the two channels above.
+
+Compact flow
+~~~~~~~~~~~~
+
+Three steps of the flow differ in the compact, each because a run of the
+compact showed the need.
+
+* Setup repair can upsize a fixed slice register into its neighbour's site
+  (run compact-2). Each register's master is noted before every repair step
+  and set back after it. ``dont_touch`` on the registers was tried first and
+  stopped ``repair_design`` from buffering the nets that end on them.
+* The ``&nf`` mapping has 2,644 ``sg13g2_mux2_1`` and 958 ``sg13g2_mux4_1``
+  where 1.0 has 589 and none. Their internal power put the compact 0.311 mW
+  over its power bound (run signoff-8). At global route, after setup repair
+  and before hold repair, ``repair_timing -recover_power`` downsizes cells on
+  paths with more setup slack than the 0.15 ns margin. A mapping without
+  ``mux4`` would have added 6,574 um2 of cells and a row to the core. In run
+  signoff-9 the recovery won back only 0.043 mW, took setup from +0.484 to
+  +0.037 ns and left six ``u_luma`` input pins over the slew limit, so the
+  power target is still missed and this step is to be replaced
+  (``signoff/pending``).
+* The 1.1 ECO found two address bits (``ar_word[0]`` and ``ar_word[1]``) at
+  eight loads before its decode input and now buffers them (release 1.1,
+  release bits).
 
 Compact targets
 ~~~~~~~~~~~~~~~

@@ -36,4 +36,5 @@ synth-area-1   16aefce  placement  +0.157    0.000     not run  not run   n/a  2
 compact-1      b14aab4  global rt  +0.094    0.000     +0.086   0         n/a  2268.0x1417.5  compact-1
 compact-2      579a556  global rt  +0.003    0.000     +0.097   0         n/a  2268.0x1417.5  compact-2
 signoff-8      579a556  sign-off   +0.484    0.000     +0.048   0         0    2268.0x1417.5  signoff-8
+signoff-9      82bf29d  sign-off   +0.037    0.000     +0.056   0         0    2268.0x1417.5  signoff-9
 =============  =======  =========  ========  ========  =======  ========  ===  =============  ============

@@ -8,36 +8,76 @@ the two per channel, writes the filtered tile back as the next reference and
 demosaics it into RGB pairs for the display pipeline. It holds eight SRAM
 macros and, at `SAD_COLUMNS = 6`, 41,065 logic cells. Release 1.1 adds a
 read-only `ID` register as a functional ECO on the routed database of
-release 1.0.
+release 1.0. The compact derivative (1.1c) implements release 1.1 on a die
+4.1% smaller, with reset ties shared and the synthesis area recovered.
 
-![Routed rana_tnr](doc/images/rana_tnr_routed.png)
+| Release 1.0 and 1.1 | Compact derivative (1.1c) |
+|---|---|
+| ![Routed rana_tnr](doc/images/rana_tnr_routed.png) | ![Routed rana_tnr-compact](doc/images/rana_tnr_compact_routed.png) |
 
-Metal2 to Metal5 and TopMetal1 of the final GDS of run signoff-6 (`make
-picture_routed`). The eight SRAMs are the large blocks along the edges and in
-the centre, and the vertical TopMetal1 straps carry the supply pins.
+Metal2 to Metal5 and TopMetal1 of the final GDS of run signoff-6 (left, `make
+picture_routed`) and of the compact's ECO database of run signoff-9 (right,
+`make compact_picture`). The eight SRAMs
+are the large blocks along the edges and in the centre, and the vertical
+TopMetal1 straps carry the supply pins.
 
-**Both releases are signed off.** Run signoff-7 rebuilt release 1.0 and the
-ECO of release 1.1 from a clean clone of commit `88dfec2` with an empty
-`build/` (`make signoff THREADS=8 SIGNOFF_ARGS=--record`). The sign-off
-command gave `SIGNOFF PASS` on both configurations, DRC and LVS included,
-every project check passed on both databases, and `signoff/pending` is
-empty. Release 1.1 is run release-2, `signoff run signoff/rana_tnr_id.toml
---release` on the ECO database of signoff-7. The figures below come from
-signoff-7 at commit `88dfec2` unless a row names another run. Later commits
-add only documents and run records. `runs/runs.rst` lists every run.
+**Releases 1.0 and 1.1 are signed off; the compact derivative is not
+yet.** Run signoff-9 rebuilt all three from a clean clone of commit
+`82bf29d` with an empty `build/` (`make signoff THREADS=8
+SIGNOFF_ARGS=--record`). The 1.0 placement matched its released digest, and
+the sign-off command gave `SIGNOFF PASS` on release 1.0 and on release 1.1
+again. It gave `SIGNOFF FAIL` on the compact for two items, slew at six SRAM
+input pins and the power goal, which stand in `signoff/pending`. Every other
+check of the compact passed, DRC and LVS included, and its die is 4.1%
+smaller than 1.1's. Figures of 1.0 and 1.1 come from signoff-7 at commit
+`88dfec2` and those of the compact from signoff-9 at commit `82bf29d`,
+unless a row names another run. The 1.0 and 1.1 rows of `runs/signoff.csv`
+came out of signoff-9 identical to those of signoff-7; the compact's rows
+are not committed, since its run did not pass. Later commits add only
+documents, run records and the pending rows. `runs/runs.rst` lists every run.
 
 ## Releases
 
 | Release | Commit | Runs | Contents |
 |---|---|---|---|
-| 1.0 | `fa12ca8` | signoff-6, release-1 (and rebuilt in signoff-7) | the engine; 0x030 reads 0 |
-| 1.1 | `88dfec2` | signoff-7, release-2 | 1.0 with the `ID` register (0x030 reads 0x5254_0101), 60 cells added by ECO on the 1.0 database, release bits set in metal |
+| 1.0 | `fa12ca8` | signoff-6, release-1 (rebuilt in signoff-7 and signoff-9) | the engine; 0x030 reads 0 |
+| 1.1 | `88dfec2` | signoff-7, release-2 (rebuilt in signoff-9) | 1.0 with the `ID` register (0x030 reads 0x5254_0101), 60 cells added by ECO on the 1.0 database, release bits set in metal |
+| 1.1c | `82bf29d` (not yet released) | signoff-9 | the function of 1.1 on a 2304.48 x 1440.18 um die: reset ties shared by up to eight pins, `&nf` mapping, rows in front of every SRAM pin, the 1.1 ECO on its routed database |
 
-Release 1.0 stays buildable: its RTL, bench and flow scripts are unchanged,
-and `make` rebuilds its database, which the ECO accepts only when its
-placement matches the committed digest of the released one. The 1.1 RTL
-and bench are a patch (`eco/id_register/`) that `make id_copy` applies to a
-copy under `build/`.
+Releases 1.0 and 1.1 stay buildable: their RTL, bench and flow scripts
+build the same databases, which the ECO accepts only when the 1.0 placement
+matches the committed digest of the released one. The 1.1 RTL and bench are
+a patch (`eco/id_register/`) that `make id_copy` applies to a copy under
+`build/`. The compact's settings are `flow/compact.tcl`, which the flow reads
+after `flow/settings.tcl` (specification, "Compact derivative").
+
+## Targets of the compact derivative (1.1c)
+
+Figures of the compact come from run signoff-9 at commit `82bf29d`, and
+those of 1.1 from run signoff-7 at commit `88dfec2`. Every target of 1.0
+holds for the compact, with its own bounds on die area and power set before
+its first layout run (specification, "Compact targets").
+
+| Target | Limit | 1.1c | 1.1 |
+|---|---|---|---|
+| Die area (goal) | at most 3,320,000 um2 (locked: 3,520,000) | 3,318,866 um2, 2304.48 x 1440.18 um | 3,459,839 um2, 2352.96 x 1470.42 um |
+| Core | 53% starting utilization, 1.6:1 | 2268.00 x 1417.50 um, 53.1% at placement (57.7% at the end, fill aside) | 2316.48 x 1447.74 um, 53.0% (57.8%) |
+| Power, workload, typical corner (goal) | at most 66.135 mW | **66.403 mW, missed** (15.7 mW clock, 8.1 mW SRAMs) | 66.135 mW |
+| Slew, capacitance, fanout | Liberty limits | **6 `u_luma` input pins over the slew limit at the slow corner (0.861 ns against 0.595 ns), missed** | met |
+| Setup, slow corner, extracted, both modes | 0 ns or better | +0.037 ns (func), +2.367 ns (shift) | +0.191, +4.374 ns |
+| Hold, every corner, extracted, both modes | 0 ns or better | +0.056 ns at the fast corner, +0.143 ns at the slow | +0.059, +0.164 ns |
+| Clock slew at register clock pins, typical | 150 ps | 47.0 ps | 51.4 ps |
+| `clk` insertion and skew, slow corner, every flop and SRAM clock pin | 2.7 ns, 0.6 ns | 1.855 to 2.209 ns, skew 0.354 ns | 1.761 to 2.191 ns, skew 0.430 ns |
+| Tile period and latency (bench) | 128 and 300 cycles | 128, 272 | 128, 272 |
+| ECO cells added, nets rerouted (goals) | at most 100, 130 | 46, 92 | 44, 89 |
+| Frozen pins, pin order, outline, placement, clock tree | no change from the compact's start | 0 changes each | 0 changes each |
+| Reset ties | up to 8 pins a tie, within 80 um | 9,160 reset pins on 1,264 ties (7.25 pins a tie) | one tie a pin |
+| SRAM signal pins in front of a row (`pin_rows`) | every pin | every pin | 172 pins of `u_ref0` and `u_line2` do not (check not binding) |
+| Wire length | none | 3,104,688 um | 3,282,120 um |
+| Static IR drop, per rail | 3% | 0.042% | 0.041% |
+| DRC, LVS | clean | 0 DRC markers, LVS clean (SRAMs as black boxes, density not checked) | clean |
+| Coverage, mutants | 90%, 85% and 70% | 100%, 99.6%, 93.3%, 95% | 100%, 99.6%, 93.3%, 95% |
+| Project checks | pass | 6 of 6 pass (port registers, scan shift, four-state reset, clock insertion, slice map, utilization) | pass |
 
 ## Targets of release 1.1
 
@@ -111,6 +151,55 @@ Closed for release 1.1:
 - The metal-only trial: the release bits rewired to 1.2 left every base
   layer unchanged (run metal-1). It is a trial, not a release.
 
+Closed for the compact derivative:
+
+- The specification's section "Compact derivative": the 1.0 area by class
+  (`scripts/area_classes.tcl`), the tie rule, the synthesis area recovery,
+  the outline and floorplan derived for the smaller core, and the compact's
+  targets, committed (`b14aab4`) before its first layout run. No bound has
+  moved since.
+- The compact's settings in `flow/compact.tcl`: `&nf` mapping with the
+  input-port cones kept at 1.0's mapping, reset ties shared by
+  `flow/reset_ties.tcl` (up to eight pins within 80 um), 100 um channels
+  under `u_ref0` and beside `u_line2`, slice registers held at their own
+  master through repair, and power recovery at global route. Release 1.0
+  still builds the same netlist and placement, checked instance by instance
+  and by its digest in signoff-9.
+- `pin_rows` in `scripts/check_floorplan.tcl`: every SRAM signal pin of the
+  compact faces a row. It failed on the compact's first floorplan
+  (`u_ref0`, 70 pins, run compact-1).
+- The 1.1 ECO script takes its start database and output folder from make,
+  checks no digest on the compact until it is released, and buffers address
+  bits that the decode would take over the fanout limit (two on the
+  compact, none on 1.0, where its output is unchanged).
+- `make signoff` builds and signs off all three configurations and runs
+  every project check on each database. CI adds the compact's flow through
+  placement, its floorplan check and `--early` on its placed database (13
+  minutes for the whole CI on a loaded machine).
+- `scripts/compare_views.py` (`make compact_compare`) compares the views of
+  two builds. It fails on a pin that one LEF lacks (seen on a renamed pin).
+
+Open for the compact derivative:
+
+- **Not signed off.** Signoff-9 failed it on two items, both listed in
+  `signoff/pending`. Six `u_luma` data input pins have a slew of up to
+  0.861 ns against the SRAM's 0.595 ns at the slow corner, because power
+  recovery at global route downsized their drivers. `repair_design` after
+  the recovery, tried on a copy of the database, left setup at -0.038 ns at
+  the ECO stage (its slew was not measured), so it was not kept. The
+  recovery itself is to be replaced, since it won little power.
+- **Power goal missed**: 66.403 mW against 66.135 mW. The `&nf` mapping has
+  2,644 `mux2` and 958 `mux4` cells where 1.0 has 589 and none, and their
+  internal power costs about 1.1 mW. Power recovery at global route
+  (attempt 1) won back only 0.043 mW of the 0.311 mW. A mapping without
+  `mux4` needs 6,574 um2 more cells, which takes the die over its bound.
+  Two more attempts are due before the miss may stand.
+- The compact is not released, and its placement digest is not committed.
+- Setup margin is +0.037 ns at the slow corner (+0.484 ns in signoff-8,
+  before power recovery).
+- The views differ from 1.1's in every timing table (integration notes,
+  "Compact derivative"), as a new layout must.
+
 Open or left unchecked, each with its reason, for both releases unless
 marked:
 
@@ -136,9 +225,10 @@ marked:
   the test enable of the SAD broadcast clock gate (power only), and an extra
   write to a demosaic FIFO slot that is always free. No mutant of the 1.1
   run fell in the `ID` logic.
-- The lower pins of `u_line2` face a channel without rows, so their nets
-  keep the thinnest electrical margin of the block (4 fF under the 64 fF
-  SRAM output limit at the slow corner).
+- 1.0 and 1.1: 102 pins of `u_line2` and 70 of `u_ref0` face channels
+  without rows (`pin_rows`, not binding there). The `u_line2` nets keep the
+  thinnest electrical margin of the block (4 fF under the 64 fF SRAM output
+  limit at the slow corner).
 - The power figure comes from a zero-delay simulation, so glitch power is
   left out.
 - The design is one flat level, so flat timing across a hierarchy does not
@@ -154,8 +244,9 @@ marked:
 
 The project needs the installed `signoff` command (version 1.6 or later),
 which is its sign-off: only `SIGNOFF PASS` from `signoff run
-signoff/rana_tnr.toml` (1.0) and `signoff run signoff/rana_tnr_id.toml`
-(1.1) signs a release off. It also needs Yosys with `read_slang`, OpenROAD
+signoff/rana_tnr.toml` (1.0), `signoff run signoff/rana_tnr_id.toml`
+(1.1) and `signoff run signoff/rana_tnr_compact.toml` (1.1c) signs a release
+off. It also needs Yosys with `read_slang`, OpenROAD
 and OpenSTA, Verilator 5, Icarus Verilog, KLayout, GNU patch, Python 3 with
 NumPy, KLayout's Python module (for the layout picture and the view check)
 and the IHP SG13G2 PDK in `$PDK_ROOT`.
@@ -164,14 +255,17 @@ and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
 The test command is `make ci`. It runs the model's self-checks, the sign-off
 bench of both releases with coverage and mutants on release 1.1, the flow
-through placement, the floorplan check, the early sign-off on the placed
-database and the port check. `.ci/run` calls it on a clean checkout.
+of 1.0 and of the compact through placement, the floorplan check and the
+early sign-off on each placed database, and the port check. `.ci/run` calls it on a clean checkout.
 
 | Command | Result |
 |---|---|
 | `make synth` ... `make finish` | one stage each of release 1.0 (synth, floorplan, scan, pdn, slices, place, cts, grt, route, eco, finish), database in `build/flow/<stage>/` |
 | `make id_copy`, `id_synth`, `id_eco` | release 1.1: the patched copy in `build/id_register/src/`, its synthesis, and the ECO on the final 1.0 database in `build/id_register/flow/final/` |
-| `make signoff` | both releases to GDS, their hand-off views, both sign-off runs and the project's checks on both databases |
+| `make signoff` | 1.0, 1.1 and the compact to GDS, their hand-off views, three sign-off runs and the project's checks on every database |
+| `make compact_build` | the compact: the 1.0 RTL with `flow/compact.tcl` into `build/compact/flow/`, its feed points, and the 1.1 ECO on it into `build/compact/id_register/flow/` with its views |
+| `make compact_place`, `compact_early` | the compact through placement with its floorplan check, and `--early` on it |
+| `make compact_compare`, `compact_picture`, `compact_utilization`, `compact_digest` | the compact's views against 1.1's, its routed picture, its utilization and floorplan checks, and (at its release) its placement digest |
 | `make handoff`, `make id_handoff` | GDS, LEF, netlists, Liberty and SPEF per corner, SDC for both modes and the slice map of each release, held to themselves by `scripts/check_views.py` and timed by `scripts/port_timing.tcl` |
 | `make check_floorplan` | utilization, keep-outs, pins, orientation, chains, layers, slices |
 | `make scan_shift`, `reset_check`, `clock_check`, `slice_check`, `utilization`, `port_check` | the project's own checks on release 1.0, and the same names with `id_` on release 1.1 |
@@ -185,11 +279,12 @@ database and the port check. `.ci/run` calls it on a clean checkout.
 
 `build/` holds everything that is built. Stages restart from the first one
 whose inputs changed, by content, and `SAD_COLUMNS` and `THREADS` (default
-8, fixed so that runs repeat) are make variables. `make signoff` signs off
-release 1.0 while it builds the ECO, then signs off release 1.1, with seven
-jobs for each run (`SIGNOFF_JOBS`).
+8, fixed so that runs repeat) are make variables. `make signoff` builds
+the compact (7 threads) beside release 1.0, signs off 1.0 while it builds
+the 1.1 ECO, then signs off 1.1 and the compact, so that the three sign-off
+runs overlap with five jobs each (`SIGNOFF_JOBS`).
 
-A clean `make signoff` takes from about 2 hours to about 4 h 30 min,
+A clean `make signoff` takes from about 2 hours to about 4 hours,
 depending on the machine:
 
 | Run | Scope | Machine | Time | DRC of one run |
@@ -197,10 +292,11 @@ depending on the machine:
 | signoff-6, commit `fa12ca8` | 1.0 alone | this one | 98 min | 2,751 s |
 | clean run of commit `3e88240` | 1.0 alone | another of the same kind | 3 h 40 min | 6,339 s |
 | signoff-7, commit `88dfec2` | 1.0 and 1.1 | this one | 116 min | 2,806 s and 2,859 s |
+| signoff-9, commit `82bf29d` | 1.0, 1.1 and the compact | this one | 106 min | 2,530 s, 2,540 s and 2,192 s |
 
-Each sign-off run spends most of its time in DRC, and the two runs overlap,
-so both releases take 18 minutes more than 1.0 alone here. Scaled by the
-same ratio, the slower machine needs about 4 h 20 min for both, which is an
-estimate and was not run. `--record` and `--release` can't be given in one
-run, so a release is a second `signoff run ... --release` on the same
-database.
+Each sign-off run spends most of its time in DRC, and the runs overlap.
+Scaled by the ratio of the two 1.0 runs (2.24), the slower machine needs
+about 4 hours for all three, which is an estimate and was not run; it fits a
+working session, and the compact's release run follows on the same
+database. `--record` and `--release` can't be given in one run, so a release
+is a second `signoff run ... --release` on the same database.

@@ -1111,14 +1111,19 @@ compact showed the need.
   stopped ``repair_design`` from buffering the nets that end on them.
 * The ``&nf`` mapping has 2,644 ``sg13g2_mux2_1`` and 958 ``sg13g2_mux4_1``
   where 1.0 has 589 and none. Their internal power put the compact 0.311 mW
-  over its power bound (run signoff-8). At global route, after setup repair
-  and before hold repair, ``repair_timing -recover_power`` downsizes cells on
-  paths with more setup slack than the 0.15 ns margin. A mapping without
-  ``mux4`` would have added 6,574 um2 of cells and a row to the core. In run
-  signoff-9 the recovery won back only 0.043 mW, took setup from +0.484 to
-  +0.037 ns and left six ``u_luma`` input pins over the slew limit, so the
-  power target is still missed and this step is to be replaced
-  (``signoff/pending``).
+  over its power bound (run signoff-8). A mapping without ``mux4`` would
+  have added 6,574 um2 of cells and a row to the core. Power recovery at
+  global route (``repair_timing -recover_power``) was tried first and
+  dropped: in run signoff-9 it won back only 0.043 mW, took setup from
+  +0.484 to +0.037 ns and left six ``u_luma`` input pins over the slew
+  limit. The compact instead balances its clock tree with delay chains of
+  ``sg13g2_buf_2`` where 1.0 uses ``sg13g2_buf_8`` (``clock_delay_buffer``).
+  A chain buffer drives one clock pin, and in a chain each stage drives its
+  own kind, so both masters give 0.095 ns a stage at the slow corner and
+  0.042 ns at the fast one, while ``sg13g2_buf_2`` has a quarter of the
+  input capacitance and internal power. With the masters of signoff-9's
+  177 delay buffers swapped in place, its power at the workload fell from
+  66.403 to 65.442 mW (run compact-3).
 * The 1.1 ECO found two address bits (``ar_word[0]`` and ``ar_word[1]``) at
   eight loads before its decode input and now buffers them (release 1.1,
   release bits).

@@ -14,11 +14,14 @@ set pin_edge_rows 1
 # REPAIR
 set slice_keep_masters 1
 
-# POWER
-# The &nf mapping uses 2,644 mux2 and 958 mux4 cells where 1.0 has 589 and
-# none, which costs about 1.1 mW of internal power at the workload.
-# Downsizing on paths with slack at global route wins it back.
-set power_recovery 1
+# CLOCK TREE
+# A delay chain drives one clock pin, so its buffers need no drive strength.
+# sg13g2_buf_2 in a chain has sg13g2_buf_8's delay (0.095 ns a stage at the
+# slow corner, 0.042 ns at the fast one), since each stage drives its own
+# kind, and a quarter of its input capacitance and internal power. Run
+# signoff-9's 177 delay buffers gave 66.403 mW at the workload as sg13g2_buf_8
+# and 65.442 mW as sg13g2_buf_2, masters swapped in place.
+set clock_delay_buffer sg13g2_buf_2
 
 # RESET TIES
 # Up to eight reset pins a tie, the kit's fanout limit, within 80 um of half

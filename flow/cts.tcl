@@ -8,7 +8,7 @@ set core  [$block getCoreArea]
 set trunk_buffer sg13g2_buf_16
 set node_buffer  sg13g2_buf_16
 set leaf_buffer  sg13g2_buf_8
-set delay_buffer sg13g2_buf_8
+set delay_buffer $clock_delay_buffer
 set trunk_stages 5
 set clock_fanout 8                     ;# Liberty's fanout limit, clocks included
 set skew_target  0.35                  ;# ns, spread left after balancing
@@ -511,7 +511,7 @@ foreach round {1 2 3} {
     puts [format "CTS round %d %s sinks from %.3f to %.3f ns" $round [$root getName] $low $high]
   }
   foreach root [list $tap $aclk] {
-    balance $root 0.0 [dict get $latest $root] $skew_target 0.12
+    balance $root 0.0 [dict get $latest $root] $skew_target $clock_delay_step
   }
   puts "CTS $delay_count delay buffers"
   detailed_placement

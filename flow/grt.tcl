@@ -25,9 +25,6 @@ estimate_parasitics -global_routing
 set slice_masters [slice_masters]
 repair_design -slew_margin 40 -cap_margin 50 -max_wire_length 400
 repair_timing -setup -setup_margin 0.15 -repair_tns 100
-if {$power_recovery} {
-  repair_timing -recover_power 100 -setup_margin 0.15
-}
 source [file join [file dirname [info script]] sram_branches.tcl]
 repair_timing -hold -hold_margin 0.1
 restore_slice_masters $slice_masters

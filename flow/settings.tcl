@@ -81,9 +81,11 @@ set pin_depth            1.0
 set place_density  0.65
 set chain_band     60.0
 
-# A derivative can trade setup slack beyond the margin for power at global
-# route, by downsizing cells on paths with slack.
-set power_recovery 0
+# CLOCK TREE
+# Buffer of the delay chains that balancing puts ahead of early subtrees, and
+# the delay that balancing counts for each.
+set clock_delay_buffer sg13g2_buf_8
+set clock_delay_step   0.12            ;# ns
 
 # Repair may resize a fixed slice register into its neighbour's site, so a
 # derivative can put each one back to its own master after repair.

@@ -8,7 +8,8 @@ that the sign-off command passed without the figure being copied here.
 From run eco-1 on, the hold column gives release 1.1; signoff-7 gave
 +0.060 ns for release 1.0. From run synth-area-1 on, the rows give the
 compact derivative, and synth-area-1 gives the chosen mapping's trial
-placement in the 1.0 floorplan.
+placement in the 1.0 floorplan. "dev sign" marks a sign-off run on a build
+folder outside a clean make signoff, which records no row.
 
 =============  =======  =========  ========  ========  =======  ========  ===  =============  ============
 run            commit   stage      WNS (ns)  TNS (ns)  hold     overflow  DRC  core (um)      record
@@ -37,4 +38,5 @@ compact-1      b14aab4  global rt  +0.094    0.000     +0.086   0         n/a  2
 compact-2      579a556  global rt  +0.003    0.000     +0.097   0         n/a  2268.0x1417.5  compact-2
 signoff-8      579a556  sign-off   +0.484    0.000     +0.048   0         0    2268.0x1417.5  signoff-8
 signoff-9      82bf29d  sign-off   +0.037    0.000     +0.056   0         0    2268.0x1417.5  signoff-9
+compact-3      3a529d2  dev sign   +0.464    0.000     +0.070   0         0    2268.0x1417.5  compact-3
 =============  =======  =========  ========  ========  =======  ========  ===  =============  ============

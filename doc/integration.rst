@@ -284,7 +284,7 @@ The compact derivative, ``rana_tnr-compact``, has the function of release
 1.1 on a smaller outline. Its RTL and testbench are those of 1.1, and ``ID``
 at 0x030 reads 0x5254_0101, so software sees release 1.1 and uses its
 programming model. The release bits stay programmable in metal as in 1.1.
-The figures of this section come from run signoff-9, and ``make
+The figures of this section come from run signoff-10, and ``make
 compact_build`` writes the views into
 ``build/compact/id_register/flow/handoff/``. ``make compact_compare`` prints
 how they differ from those of 1.1.
@@ -313,10 +313,10 @@ LEF            outline 2304.48 x 1440.18 um (3.32 mm2) in place of 2352.96 x
                is 71.4 um, on the west edge. The pin map follows below.
 feed points    784 VDD and 798 VSS crossings of 56 TopMetal1 straps with 14
                chip straps, in place of 870 and 812 of 58 straps with 15
-GDS, netlists  a new layout: 45,808 placed cells, 9,160 reset pins on 1,264
+GDS, netlists  a new layout: 45,818 placed cells, 9,160 reset pins on 1,264
                shared ties, and the ECO's 62 cells with two address buffers
-Liberty        the same pins and arcs with new values. 778 of the 1,170 slow
-               tables move by more than 20 ps, the most 939 ps (setup of
+Liberty        the same pins and arcs with new values. 801 of the 1,170 slow
+               tables move by more than 20 ps, the most 1,127 ps (hold of
                ``scan_in[0]``)
 SPEF           new parasitics for every net
 SDC            the same constraints
@@ -324,10 +324,14 @@ slice map      the same registers, on new sites
 =============  ===============================================================
 
 The Liberty models must replace 1.1's, because the port timing moves. At the
-slow corner the worst DMA output (``cur_ready``) now leaves 3.816 ns after
-the clock edge at the pin, where 1.1's worst took 3.031 ns, and still meets
-its 3.3 ns budget with 0.967 ns to spare. The port timing summaries in the
-hand-off folder give every port group at each corner.
+slow corner the worst DMA output (``ref_ready``) now leaves 3.328 ns after
+the clock edge at the pin, where 1.1's worst (``cur_ready``) took 3.031 ns,
+and meets its 3.3 ns budget with 1.455 ns to spare. At the fast corner the
+DMA inputs must now be held 0.700 ns after the clock edge at the pin
+(``cur_data[19]``), where 1.1 asked 0.448 ns (``ref_data[38]``), and
+``scan_in[0]`` 0.650 ns, where 1.1's worst scan input asked 0.472 ns. The
+port timing summaries in the hand-off folder give every port group at each
+corner.
 
 The chip balances against the compact's own ``clk`` insertion, measured as
 for 1.0 on the ECO database (``make compact_build`` then the
@@ -336,17 +340,17 @@ for 1.0 on the ECO database (``make compact_build`` then the
 =========  ======  =========  =========  =========  ========
 Clock      Corner  Min (ns)   Mean (ns)  Max (ns)   Skew
 =========  ======  =========  =========  =========  ========
-``clk``    slow    1.855      2.051      2.209      0.354
-``clk``    fast    0.878      0.961      1.082      0.204
-``aclk``   slow    0.719      0.976      1.020
-``aclk``   fast    0.329      0.446      0.468
+``clk``    slow    1.922      2.098      2.242      0.320
+``clk``    fast    0.888      0.974      1.120      0.231
+``aclk``   slow    0.678      0.933      0.981
+``aclk``   fast    0.305      0.424      0.447
 =========  ======  =========  =========  =========  ========
 
-At the slow corner the mean ``clk`` insertion is 0.128 ns later than in 1.1
-and the skew 0.076 ns smaller. The cause of the later insertion was not
-traced. The compact's static IR drop is 0.042% (0.51 mV at most) at the
-same feed pattern, and its workload power 66.4 mW (15.7 mW clock, 8.1 mW
-SRAMs), 0.27 mW above 1.1's and above the compact's own bound, which is
-still open.
+At the slow corner the mean ``clk`` insertion is 0.175 ns later than in 1.1
+(1.923 ns) and the skew 0.110 ns smaller. The cause of the later insertion
+was not traced. The compact's static IR drop is 0.038% (0.46 mV at most) at
+the same feed pattern, and its workload power 65.7 mW (14.7 mW clock,
+8.1 mW SRAMs), 0.46 mW below 1.1's, since its clock delay chains use
+``sg13g2_buf_2`` (specification, "Compact flow").
 
 .. include:: pin_map_compact.rst

@@ -14,6 +14,21 @@ rana_tnr,setup_slack_ns,0.191153
 rana_tnr,synth_cells,61866
 rana_tnr,timed_endpoints,45544
 rana_tnr,wire_length_um,3.28092e+06
+rana_tnr-compact,bench_tile_cycles,128
+rana_tnr-compact,bench_tile_latency,272
+rana_tnr-compact,cell_area_um2,1.09623e+06
+rana_tnr-compact,core_area_um2,3.21489e+06
+rana_tnr-compact,die_area_um2,3.31887e+06
+rana_tnr-compact,excepted_endpoints,3260
+rana_tnr-compact,exceptions,8
+rana_tnr-compact,hold_slack_ns,0.069573
+rana_tnr-compact,max_delays_ns,8.333
+rana_tnr-compact,period_ns,8.333
+rana_tnr-compact,power_mw,65.6759
+rana_tnr-compact,setup_slack_ns,0.463579
+rana_tnr-compact,synth_cells,53822
+rana_tnr-compact,timed_endpoints,45544
+rana_tnr-compact,wire_length_um,3.10543e+06
 rana_tnr-id,bench_tile_cycles,128
 rana_tnr-id,bench_tile_latency,272
 rana_tnr-id,cell_area_um2,1.17438e+06

@@ -356,6 +356,7 @@ compact_build:
 COMPACT_DIGEST := eco/compact/placement.digest
 
 compact_digest:
+	@mkdir -p $(dir $(COMPACT_DIGEST))
 	DATABASE=$(COMPACT_FLOW)/final/$(DESIGN).odb DIGEST=$(COMPACT_DIGEST) LISTING_DIR=$(COMPACT_ID)/digest WRITE=1 \
 	  RELEASED="the compact derivative (release 1.1c)" $(OPENROAD_RUN) eco/id_register/placement_digest.tcl
 

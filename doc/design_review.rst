@@ -375,8 +375,9 @@ No requirement was eased.
      - high
      - Make passes the start database, the output folder and the digest,
        with 1.1's as defaults. The 1.0 digest guards only 1.1's ECO. The
-       compact's ECO checks no digest before the compact is released and
-       says so in its log.
+       compact's ECO checked no digest before the compact was released and
+       said so in its log. Since the release (run release-3) it checks the
+       compact's committed digest, ``eco/compact/placement.digest``.
      - A clean ``make signoff`` that builds 1.1 and the compact side by
        side, with the 1.0 digest passing and both ECO reports in their own
        folders

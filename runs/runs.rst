@@ -40,4 +40,5 @@ signoff-8      579a556  sign-off   +0.484    0.000     +0.048   0         0    2
 signoff-9      82bf29d  sign-off   +0.037    0.000     +0.056   0         0    2268.0x1417.5  signoff-9
 compact-3      3a529d2  dev sign   +0.464    0.000     +0.070   0         0    2268.0x1417.5  compact-3
 signoff-10     3a529d2  sign-off   +0.464    0.000     +0.070   0         0    2268.0x1417.5  signoff-10
+release-3      3a529d2  release    +0.464    0.000     +0.070   0         0    2268.0x1417.5  release-3
 =============  =======  =========  ========  ========  =======  ========  ===  =============  ============

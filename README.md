@@ -16,25 +16,27 @@ release 1.0. The compact derivative (1.1c) implements release 1.1 on a die
 | ![Routed rana_tnr](doc/images/rana_tnr_routed.png) | ![Routed rana_tnr-compact](doc/images/rana_tnr_compact_routed.png) |
 
 Metal2 to Metal5 and TopMetal1 of the final GDS of run signoff-6 (left, `make
-picture_routed`) and of the compact's ECO database of run signoff-9 (right,
+picture_routed`) and of the compact's ECO database of run signoff-10 (right,
 `make compact_picture`). The eight SRAMs
 are the large blocks along the edges and in the centre, and the vertical
 TopMetal1 straps carry the supply pins.
 
-**Releases 1.0 and 1.1 are signed off; the compact derivative is not
-yet.** Run signoff-9 rebuilt all three from a clean clone of commit
-`82bf29d` with an empty `build/` (`make signoff THREADS=8
-SIGNOFF_ARGS=--record`). The 1.0 placement matched its released digest, and
-the sign-off command gave `SIGNOFF PASS` on release 1.0 and on release 1.1
-again. It gave `SIGNOFF FAIL` on the compact for two items, slew at six SRAM
-input pins and the power goal, which stand in `signoff/pending`. Every other
-check of the compact passed, DRC and LVS included, and its die is 4.1%
-smaller than 1.1's. Figures of 1.0 and 1.1 come from signoff-7 at commit
-`88dfec2` and those of the compact from signoff-9 at commit `82bf29d`,
-unless a row names another run. The 1.0 and 1.1 rows of `runs/signoff.csv`
-came out of signoff-9 identical to those of signoff-7; the compact's rows
-are not committed, since its run did not pass. Later commits add only
-documents, run records and the pending rows. `runs/runs.rst` lists every run.
+**Releases 1.0, 1.1 and the compact derivative 1.1c are signed off and
+released.** Run signoff-10 rebuilt all three from a clean clone of commit
+`3a529d2` with an empty `build/` (`make signoff THREADS=8
+SIGNOFF_ARGS=--record`). The 1.0 placement matched its released digest, the
+sign-off command gave `SIGNOFF PASS` on all three configurations, and every
+project check passed on each database. `signoff run
+signoff/rana_tnr_compact.toml --release` on the same database then gave
+`SIGNOFF PASS` (run release-3), and the compact's placement digest is
+committed in `eco/compact/`. The compact's die is 4.1% smaller than 1.1's and its
+workload power 0.459 mW lower. Figures of 1.0 and 1.1 come from signoff-7
+at commit `88dfec2` and those of the compact from signoff-10 at commit
+`3a529d2`, unless a row names another run. The 1.0 and 1.1 rows of
+`runs/signoff.csv` came out of signoff-10 identical to those of signoff-7.
+Later commits add only documents, run records, the compact's record rows
+and its digest, and make `make compact_digest` create its folder, which it
+failed to do at `3a529d2`. `runs/runs.rst` lists every run.
 
 ## Releases
 
@@ -42,7 +44,7 @@ documents, run records and the pending rows. `runs/runs.rst` lists every run.
 |---|---|---|---|
 | 1.0 | `fa12ca8` | signoff-6, release-1 (rebuilt in signoff-7 and signoff-9) | the engine; 0x030 reads 0 |
 | 1.1 | `88dfec2` | signoff-7, release-2 (rebuilt in signoff-9) | 1.0 with the `ID` register (0x030 reads 0x5254_0101), 60 cells added by ECO on the 1.0 database, release bits set in metal |
-| 1.1c | `82bf29d` (not yet released) | signoff-9 | the function of 1.1 on a 2304.48 x 1440.18 um die: reset ties shared by up to eight pins, `&nf` mapping, rows in front of every SRAM pin, the 1.1 ECO on its routed database |
+| 1.1c | `3a529d2` | signoff-10, release-3 | the function of 1.1 on a 2304.48 x 1440.18 um die: reset ties shared by up to eight pins, `&nf` mapping, rows in front of every SRAM pin, clock delay chains of `sg13g2_buf_2`, the 1.1 ECO on its routed database |
 
 Releases 1.0 and 1.1 stay buildable: their RTL, bench and flow scripts
 build the same databases, which the ECO accepts only when the 1.0 placement
@@ -53,7 +55,7 @@ after `flow/settings.tcl` (specification, "Compact derivative").
 
 ## Targets of the compact derivative (1.1c)
 
-Figures of the compact come from run signoff-9 at commit `82bf29d`, and
+Figures of the compact come from run signoff-10 at commit `3a529d2`, and
 those of 1.1 from run signoff-7 at commit `88dfec2`. Every target of 1.0
 holds for the compact, with its own bounds on die area and power set before
 its first layout run (specification, "Compact targets").
@@ -61,20 +63,20 @@ its first layout run (specification, "Compact targets").
 | Target | Limit | 1.1c | 1.1 |
 |---|---|---|---|
 | Die area (goal) | at most 3,320,000 um2 (locked: 3,520,000) | 3,318,866 um2, 2304.48 x 1440.18 um | 3,459,839 um2, 2352.96 x 1470.42 um |
-| Core | 53% starting utilization, 1.6:1 | 2268.00 x 1417.50 um, 53.1% at placement (57.7% at the end, fill aside) | 2316.48 x 1447.74 um, 53.0% (57.8%) |
-| Power, workload, typical corner (goal) | at most 66.135 mW | **66.403 mW, missed** (15.7 mW clock, 8.1 mW SRAMs) | 66.135 mW |
-| Slew, capacitance, fanout | Liberty limits | **6 `u_luma` input pins over the slew limit at the slow corner (0.861 ns against 0.595 ns), missed** | met |
-| Setup, slow corner, extracted, both modes | 0 ns or better | +0.037 ns (func), +2.367 ns (shift) | +0.191, +4.374 ns |
-| Hold, every corner, extracted, both modes | 0 ns or better | +0.056 ns at the fast corner, +0.143 ns at the slow | +0.059, +0.164 ns |
-| Clock slew at register clock pins, typical | 150 ps | 47.0 ps | 51.4 ps |
-| `clk` insertion and skew, slow corner, every flop and SRAM clock pin | 2.7 ns, 0.6 ns | 1.855 to 2.209 ns, skew 0.354 ns | 1.761 to 2.191 ns, skew 0.430 ns |
+| Core | 53% starting utilization, 1.6:1 | 2268.00 x 1417.50 um, 53.1% at placement (57.8% at the end, fill aside) | 2316.48 x 1447.74 um, 53.0% (57.8%) |
+| Power, workload, typical corner (goal) | at most 66.135 mW | 65.676 mW (14.7 mW clock, 8.1 mW SRAMs) | 66.135 mW |
+| Slew, capacitance, fanout | Liberty limits | met; worst SRAM output 35.8 fF of 64 fF (`u_line2`) | met; worst SRAM output 59.9 fF (`u_line2`) |
+| Setup, slow corner, extracted, both modes | 0 ns or better | +0.464 ns (func), +4.500 ns (shift) | +0.191, +4.374 ns |
+| Hold, every corner, extracted, both modes | 0 ns or better | +0.070 ns at the fast corner, +0.162 ns at the slow | +0.059, +0.164 ns |
+| Clock slew at register clock pins, typical | 150 ps | 48.2 ps | 51.4 ps |
+| `clk` insertion and skew, slow corner, every flop and SRAM clock pin | 2.7 ns, 0.6 ns | 1.922 to 2.242 ns, skew 0.320 ns | 1.761 to 2.191 ns, skew 0.430 ns |
 | Tile period and latency (bench) | 128 and 300 cycles | 128, 272 | 128, 272 |
-| ECO cells added, nets rerouted (goals) | at most 100, 130 | 46, 92 | 44, 89 |
+| ECO cells added, nets rerouted (goals) | at most 100, 130 | 46, 90 | 44, 89 |
 | Frozen pins, pin order, outline, placement, clock tree | no change from the compact's start | 0 changes each | 0 changes each |
 | Reset ties | up to 8 pins a tie, within 80 um | 9,160 reset pins on 1,264 ties (7.25 pins a tie) | one tie a pin |
 | SRAM signal pins in front of a row (`pin_rows`) | every pin | every pin | 172 pins of `u_ref0` and `u_line2` do not (check not binding) |
-| Wire length | none | 3,104,688 um | 3,282,120 um |
-| Static IR drop, per rail | 3% | 0.042% | 0.041% |
+| Wire length | none | 3,105,434 um | 3,282,120 um |
+| Static IR drop, per rail | 3% | 0.038% | 0.041% |
 | DRC, LVS | clean | 0 DRC markers, LVS clean (SRAMs as black boxes, density not checked) | clean |
 | Coverage, mutants | 90%, 85% and 70% | 100%, 99.6%, 93.3%, 95% | 100%, 99.6%, 93.3%, 95% |
 | Project checks | pass | 6 of 6 pass (port registers, scan shift, four-state reset, clock insertion, slice map, utilization) | pass |
@@ -162,14 +164,32 @@ Closed for the compact derivative:
   input-port cones kept at 1.0's mapping, reset ties shared by
   `flow/reset_ties.tcl` (up to eight pins within 80 um), 100 um channels
   under `u_ref0` and beside `u_line2`, slice registers held at their own
-  master through repair, and power recovery at global route. Release 1.0
-  still builds the same netlist and placement, checked instance by instance
-  and by its digest in signoff-9.
+  master through repair, and clock delay chains of `sg13g2_buf_2` in place
+  of `sg13g2_buf_8`. Release 1.0 still builds the same netlist and
+  placement, checked instance by instance and by its digest in signoff-9
+  and signoff-10.
+- **Signed off and released.** Signoff-10 gave `SIGNOFF PASS` on the
+  compact with `signoff/pending` empty, and release-3 (`--release` on the
+  same database) passed. The compact's rows of `runs/signoff.csv` and its
+  placement digest (`eco/compact/placement.digest`, `make compact_digest`)
+  are committed, so a later ECO on the compact checks its placement.
+- **Power goal met** at 65.676 mW against 66.135 mW, at the third design
+  of the power step. The `&nf` mapping's 2,644 `mux2` and 958 `mux4` cells
+  cost about 1.1 mW over 1.0's mapping. Power recovery at global route won
+  0.043 mW and broke the slew limit at six `u_luma` inputs (signoff-9), and
+  was dropped. Delay chains of `sg13g2_buf_2`, which has the same stage
+  delay in a chain as `sg13g2_buf_8`, cut the clock power from 15.7 to
+  14.7 mW (run compact-3).
+- `scripts/compare_runs.py` prints the before-and-after tables of the run
+  records from sign-off folders and check logs, and stops on a figure that
+  no input gives (seen with the clock check log left out).
 - `pin_rows` in `scripts/check_floorplan.tcl`: every SRAM signal pin of the
   compact faces a row. It failed on the compact's first floorplan
   (`u_ref0`, 70 pins, run compact-1).
 - The 1.1 ECO script takes its start database and output folder from make,
-  checks no digest on the compact until it is released, and buffers address
+  checked no digest on the compact until its release and now checks the
+  compact's committed digest (the same script, seen to pass on the released
+  database and on the working build of the same commit), and buffers address
   bits that the decode would take over the fanout limit (two on the
   compact, none on 1.0, where its output is unchanged).
 - `make signoff` builds and signs off all three configurations and runs
@@ -181,22 +201,15 @@ Closed for the compact derivative:
 
 Open for the compact derivative:
 
-- **Not signed off.** Signoff-9 failed it on two items, both listed in
-  `signoff/pending`. Six `u_luma` data input pins have a slew of up to
-  0.861 ns against the SRAM's 0.595 ns at the slow corner, because power
-  recovery at global route downsized their drivers. `repair_design` after
-  the recovery, tried on a copy of the database, left setup at -0.038 ns at
-  the ECO stage (its slew was not measured), so it was not kept. The
-  recovery itself is to be replaced, since it won little power.
-- **Power goal missed**: 66.403 mW against 66.135 mW. The `&nf` mapping has
-  2,644 `mux2` and 958 `mux4` cells where 1.0 has 589 and none, and their
-  internal power costs about 1.1 mW. Power recovery at global route
-  (attempt 1) won back only 0.043 mW of the 0.311 mW. A mapping without
-  `mux4` needs 6,574 um2 more cells, which takes the die over its bound.
-  Two more attempts are due before the miss may stand.
-- The compact is not released, and its placement digest is not committed.
-- Setup margin is +0.037 ns at the slow corner (+0.484 ns in signoff-8,
-  before power recovery).
+- The mean `clk` insertion at the slow corner is 0.175 ns later than 1.1's
+  (2.098 against 1.923 ns by the project's clock check; 2.136 against
+  1.964 ns in the sign-off command's figure). Before
+  balancing, the compact's latest sink already arrives 0.27 ns later than
+  1.0's (2.562 against 2.295 ns in the clock tree log), and balancing
+  raises the rest towards it. Which subtree is late, and why, was not
+  traced. The insertion stays within its 2.7 ns limit.
+- The 1.1 ECO's log line "fill cells of release 1.0 taken out" also
+  appears when it runs on the compact, where the fill is the compact's.
 - The views differ from 1.1's in every timing table (integration notes,
   "Compact derivative"), as a new layout must.
 
@@ -284,7 +297,7 @@ the compact (7 threads) beside release 1.0, signs off 1.0 while it builds
 the 1.1 ECO, then signs off 1.1 and the compact, so that the three sign-off
 runs overlap with five jobs each (`SIGNOFF_JOBS`).
 
-A clean `make signoff` takes from about 2 hours to about 4 hours,
+A clean `make signoff` takes from about 2 hours to about 4.5 hours,
 depending on the machine:
 
 | Run | Scope | Machine | Time | DRC of one run |
@@ -293,10 +306,11 @@ depending on the machine:
 | clean run of commit `3e88240` | 1.0 alone | another of the same kind | 3 h 40 min | 6,339 s |
 | signoff-7, commit `88dfec2` | 1.0 and 1.1 | this one | 116 min | 2,806 s and 2,859 s |
 | signoff-9, commit `82bf29d` | 1.0, 1.1 and the compact | this one | 106 min | 2,530 s, 2,540 s and 2,192 s |
+| signoff-10, commit `3a529d2` | 1.0, 1.1 and the compact | this one | 122 min | 2,785 s, 2,873 s and 2,388 s |
 
 Each sign-off run spends most of its time in DRC, and the runs overlap.
-Scaled by the ratio of the two 1.0 runs (2.24), the slower machine needs
-about 4 hours for all three, which is an estimate and was not run; it fits a
-working session, and the compact's release run follows on the same
-database. `--record` and `--release` can't be given in one run, so a release
+Scaled by the ratio of the two 1.0 runs (2.24), signoff-10 would take the
+slower machine about 4 hours 30 minutes for all three, which is an estimate
+and was not run; it fits a working session, and the compact's release run
+(release-3, 16 minutes here) follows on the same database. `--record` and `--release` can't be given in one run, so a release
 is a second `signoff run ... --release` on the same database.

@@ -173,8 +173,8 @@ Closed for the compact derivative:
   same database) passed. The compact's rows of `runs/signoff.csv` and its
   placement digest (`eco/compact/placement.digest`, `make compact_digest`)
   are committed, so a later ECO on the compact checks its placement.
-- **Power goal met** at 65.676 mW against 66.135 mW, at the third design
-  of the power step. The `&nf` mapping's 2,644 `mux2` and 958 `mux4` cells
+- **Power goal met** at 65.676 mW against 66.135 mW, at the second
+  attempt. The `&nf` mapping's 2,644 `mux2` and 958 `mux4` cells
   cost about 1.1 mW over 1.0's mapping. Power recovery at global route won
   0.043 mW and broke the slew limit at six `u_luma` inputs (signoff-9), and
   was dropped. Delay chains of `sg13g2_buf_2`, which has the same stage
@@ -211,7 +211,9 @@ Open for the compact derivative:
 - The 1.1 ECO's log line "fill cells of release 1.0 taken out" also
   appears when it runs on the compact, where the fill is the compact's.
 - The views differ from 1.1's in every timing table (integration notes,
-  "Compact derivative"), as a new layout must.
+  "Compact derivative"), as a new layout must. The chip must take the
+  compact's own Liberty: at the fast corner its DMA inputs ask to be held
+  0.700 ns after the clock edge at the pin, where 1.1 asked 0.448 ns.
 
 Open or left unchecked, each with its reason, for both releases unless
 marked:

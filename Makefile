@@ -38,7 +38,7 @@ $(eval $(call stamp,synth,$(SYNTH_SCRIPTS) design.json $(RTL_FILES)))
 $(eval $(call stamp,floorplan,flow/floorplan.tcl flow/reset_ties.tcl $(SETTINGS) $(SDC)))
 $(eval $(call stamp,scan,flow/scan.tcl $(SETTINGS)))
 $(eval $(call stamp,pdn,flow/pdn.tcl $(SETTINGS)))
-$(eval $(call stamp,slices,flow/slices.tcl $(SETTINGS)))
+$(eval $(call stamp,slices,flow/slices.tcl flow/sram_capture.tcl $(SETTINGS)))
 $(eval $(call stamp,place,flow/place.tcl flow/reset_ties.tcl $(SETTINGS) $(SDC)))
 $(eval $(call stamp,cts,flow/cts.tcl flow/sram_branches.tcl $(SETTINGS) $(SDC)))
 $(eval $(call stamp,grt,flow/grt.tcl flow/sram_branches.tcl $(SETTINGS) $(SDC)))
@@ -48,10 +48,12 @@ $(eval $(call stamp,finish,flow/finish.tcl $(SETTINGS) $(SDC)))
 $(eval $(call stamp,handoff,flow/handoff.tcl $(SETTINGS) $(SDC)))
 
 # SYNTHESIS
-# The parameter file changes only when SAD_COLUMNS does, so that synthesis reruns then.
+# The parameter file changes only when SAD_COLUMNS or the period does, so that synthesis reruns then.
+PARAMETERS = SAD_COLUMNS=$(SAD_COLUMNS) CLK_PERIOD=$(CLK_PERIOD)
+
 $(FLOW_DIR)/synth/parameters.txt: FORCE
 	@mkdir -p $(@D)
-	@echo "SAD_COLUMNS=$(SAD_COLUMNS)" | cmp -s - $@ || echo "SAD_COLUMNS=$(SAD_COLUMNS)" > $@
+	@echo "$(PARAMETERS)" | cmp -s - $@ || echo "$(PARAMETERS)" > $@
 
 $(FLOW_DIR)/synth/$(DESIGN).v: $(FLOW_DIR)/stamps/synth.sha $(FLOW_DIR)/synth/parameters.txt
 	@mkdir -p $(@D)
@@ -98,13 +100,14 @@ model:
 cases:
 	python3 model/gen_cases.py
 
-# Release 1.0 keeps its bench; mutants and coverage run on the newer RTL of
-# release 1.1.
-bench: id_copy
+# Releases 1.0 and 1.1 keep their benches; mutants and coverage run on the
+# newest RTL, the speed grade's copy.
+bench: id_copy speed_copy
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench
-	signoff run signoff/$(DESIGN)_id.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/bench_id
+	signoff run signoff/$(DESIGN)_id.toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench_id
+	signoff run signoff/$(DESIGN)_133.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/bench_133
 
-ci: model bench place check_floorplan early compact_early
+ci: model bench place check_floorplan early compact_early speed_early
 	scripts/run_check.sh port_registers build/checks/port_check.log $(MAKE) --no-print-directory port_check
 
 # CLOCK TREE, ROUTING AND FINISHING
@@ -218,11 +221,14 @@ utilization: $(FLOW_DIR)/final/$(DESIGN).odb
 # The patch goes on a copy of the RTL and bench, and the copy's synthesis is
 # the reference netlist for equivalence. The ECO starts from the final 1.0
 # database only when its placement matches the released digest.
-ID_DIR     := build/id_register
+# ID_BASE names another folder, ending in a slash, whose rtl, tb and
+# design.json the patch goes on.
+ID_DIR     ?= build/id_register
+ID_BASE    ?=
 ID_SRC     := $(ID_DIR)/src
 ID_FLOW    ?= $(ID_DIR)/flow
 ID_DIGEST  ?= eco/id_register/placement.digest
-ID_RTL     := $(addprefix $(ID_SRC)/,$(RTL_FILES))
+ID_RTL     := $(addprefix $(ID_SRC)/,$(RTL_LIST))
 ID_HANDOFF  = $(ID_FLOW)/handoff/$(DESIGN)
 
 .PHONY: id_copy id_synth id_eco id_handoff id_checks
@@ -233,7 +239,8 @@ id_eco:   $(ID_FLOW)/final/$(DESIGN).odb
 
 # The copy is made again only when its sources change, so that a build of the
 # compact beside 1.1 never finds it half written.
-ID_COPY_INPUTS = design.json $(RTL_FILES) $(shell find tb -type f | sort) eco/id_register/id_register.patch eco/id_register/copy_design.py
+ID_COPY_INPUTS = $(ID_BASE)design.json $(addprefix $(ID_BASE),$(RTL_LIST)) $(shell find $(ID_BASE)tb -type f | sort) \
+                 eco/id_register/id_register.patch eco/id_register/copy_design.py
 
 $(ID_DIR)/copy.sha: FORCE
 	@mkdir -p $(@D)
@@ -241,7 +248,7 @@ $(ID_DIR)/copy.sha: FORCE
 
 $(ID_SRC)/design.json: $(ID_DIR)/copy.sha
 	@rm -rf $(ID_SRC) && mkdir -p $(ID_SRC)
-	@cp -r rtl tb design.json $(ID_SRC)/
+	@cp -r $(ID_BASE)rtl $(ID_BASE)tb $(ID_BASE)design.json $(ID_SRC)/
 	patch -s -p1 -d $(ID_SRC) < eco/id_register/id_register.patch
 	python3 eco/id_register/copy_design.py $@ $(ID_SRC)
 
@@ -371,33 +378,153 @@ compact_utilization:
 	$(COMPACT_MAKE) check_floorplan
 	$(COMPACT_MAKE) id_utilization
 
+# SPEED GRADE 1.1-133
+# The 1.0 RTL with the speed patch is built at 7.5 ns with flow/speed.tcl
+# into a folder of its own. The 1.1 patch then goes on that copy, and the
+# 1.1 ECO on its routed database, as for the compact. Its ECO checks no
+# digest until the speed grade is released.
+SPEED_DIR     := build/speed
+SPEED_SRC     := $(SPEED_DIR)/src
+SPEED_FLOW    := $(SPEED_DIR)/flow
+SPEED_ID_DIR  := $(SPEED_DIR)/id_register
+SPEED_ID      := $(SPEED_ID_DIR)/flow
+SPEED_PATCH   := eco/speed/speed.patch
+SPEED_DIGEST  := eco/speed/placement.digest
+SPEED_PERIOD  := 7.5
+SPEED_THREADS ?= 7
+SPEED_MAKE     = $(MAKE) --no-print-directory FLOW_DIR=$(SPEED_FLOW) FLOW_SETTINGS=flow/speed.tcl CLK_PERIOD=$(SPEED_PERIOD) \
+                 RTL_FILES="$(addprefix $(SPEED_SRC)/,$(RTL_LIST))" ID_DIR=$(SPEED_ID_DIR) ID_BASE=$(SPEED_SRC)/ \
+                 ID_DIGEST=$(wildcard $(SPEED_DIGEST)) SOURCES=signoff/$(DESIGN)_133.sources.toml THREADS=$(SPEED_THREADS)
+
+.PHONY: speed_copy speed_place speed_early speed_build speed_digest speed_picture speed_compare speed_utilization
+
+SPEED_COPY_INPUTS = design.json $(RTL_LIST) $(shell find tb -type f | sort) $(SPEED_PATCH)
+
+$(SPEED_DIR)/copy.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(SPEED_COPY_INPUTS) | cmp -s - $@ || sha256sum $(SPEED_COPY_INPUTS) > $@
+
+$(SPEED_SRC)/design.json: $(SPEED_DIR)/copy.sha
+	@rm -rf $(SPEED_SRC) && mkdir -p $(SPEED_SRC)
+	@cp -r rtl tb design.json $(SPEED_SRC)/
+	patch -s -p1 -d $(SPEED_SRC) < $(SPEED_PATCH)
+
+# The copy with the speed patch, and on it the copy with the 1.1 patch
+speed_copy: $(SPEED_SRC)/design.json
+	$(SPEED_MAKE) id_copy
+
+speed_place: speed_copy
+	$(SPEED_MAKE) place check_floorplan
+
+speed_early: speed_place
+	signoff run signoff/$(DESIGN)_133.toml -j $(THREADS) --early $(SPEED_FLOW)/place/$(DESIGN).odb \
+	  --out build/signoff/early_133
+
+speed_build: speed_copy
+	$(SPEED_MAKE) finish sources id_synth id_eco id_handoff
+
+# The speed grade's released placement, from the routed database before its
+# ECO, is committed here. Once it is, the speed grade's ECO checks it.
+speed_digest:
+	@mkdir -p $(dir $(SPEED_DIGEST))
+	DATABASE=$(SPEED_FLOW)/final/$(DESIGN).odb DIGEST=$(SPEED_DIGEST) LISTING_DIR=$(SPEED_ID)/digest WRITE=1 \
+	  RELEASED="the speed grade (release 1.1-133)" $(OPENROAD_RUN) eco/id_register/placement_digest.tcl
+
+speed_picture:
+	$(SPEED_MAKE) ID_PICTURE=doc/images/rana_tnr_133_routed.png id_picture
+
+# How the speed grade's views differ from those of the compact
+speed_compare:
+	python3 scripts/compare_views.py $(COMPACT_ID) $(SPEED_ID)
+
+speed_utilization:
+	$(SPEED_MAKE) check_floorplan
+	$(SPEED_MAKE) id_utilization
+
 # SIGN-OFF
-# The compact's flow runs beside 1.0's. Release 1.0 is signed off while the
-# 1.1 ECO is built and the compact finishes, then 1.1 and the compact, so
-# that the three runs overlap with five jobs each on a 15-core machine. The
-# project's checks run on every database under their keys in
+# The compact and the speed grade build beside release 1.0. Release 1.0 is
+# signed off while the 1.1 ECO is built, then 1.1, the compact and the speed
+# grade, each with five jobs, so that the runs overlap on a 15-core machine.
+# The project's checks run on every database under their keys in
 # signoff/pending. Every step runs whatever the one before gave, and the
 # target fails at the end if any of them failed.
-.PHONY: signoff
+.PHONY: signoff release_1.0 release_1.1 release_1.1c release_1.1-133 checks_1.0 checks_1.1 checks_1.1c checks_1.1-133
 
 # SIGNOFF_ARGS=--record writes every run's figures to runs/signoff.csv, after
 # a change that moves them.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 5
-SIGNOFF_CHECKS = port_registers:port_check scan_shift:scan_shift reset_four_state:reset_check \
-                 clock_insertion:clock_check slice_map:slice_check utilization:utilization \
-                 id_port_registers:id_port_check id_scan_shift:id_scan_shift id_reset_four_state:id_reset_check \
+RELEASE_CHECKS = port_registers:port_check scan_shift:scan_shift reset_four_state:reset_check \
+                 clock_insertion:clock_check slice_map:slice_check utilization:utilization
+ID_CHECKS      = id_port_registers:id_port_check id_scan_shift:id_scan_shift id_reset_four_state:id_reset_check \
                  id_clock_insertion:id_clock_check id_slice_map:id_slice_check id_utilization:id_utilization
-COMPACT_CHECKS = compact_port_registers:id_port_check compact_scan_shift:id_scan_shift \
-                 compact_reset_four_state:id_reset_check compact_clock_insertion:id_clock_check \
-                 compact_slice_map:id_slice_check
+DERIVED_CHECKS = port_registers:id_port_check scan_shift:id_scan_shift reset_four_state:id_reset_check \
+                 clock_insertion:id_clock_check slice_map:id_slice_check
 
-signoff: id_copy
+# run_checks PAIRS, MAKE, KEY PREFIX: each check's log goes to build/checks/PREFIXtarget.log
+define run_checks
+for pair in $(1); do \
+  scripts/run_check.sh $(3)$${pair%%:*} build/checks/$(3)$${pair##*:}.log $(2) --no-print-directory $${pair##*:} || status=1; \
+done;
+endef
+
+checks_1.0:
 	@mkdir -p build/checks
-	@rm -f build/checks/signoff*.status build/checks/signoff_id.log build/checks/signoff_compact.log
+	@status=0; $(call run_checks,$(RELEASE_CHECKS),$(MAKE),) exit $$status
+
+checks_1.1:
+	@mkdir -p build/checks
+	@status=0; $(call run_checks,$(ID_CHECKS),$(MAKE),) exit $$status
+
+checks_1.1c:
+	@mkdir -p build/checks
+	@status=0; $(call run_checks,$(DERIVED_CHECKS),$(COMPACT_MAKE),compact_) \
+	scripts/run_check.sh compact_utilization build/checks/compact_utilization.log $(MAKE) --no-print-directory compact_utilization || status=1; \
+	exit $$status
+
+checks_1.1-133:
+	@mkdir -p build/checks
+	@status=0; $(call run_checks,$(DERIVED_CHECKS),$(SPEED_MAKE),speed_) \
+	scripts/run_check.sh speed_utilization build/checks/speed_utilization.log $(MAKE) --no-print-directory speed_utilization || status=1; \
+	exit $$status
+
+# Each release alone: its build, its sign-off run and its project checks
+release_1.0:
+	$(MAKE) --no-print-directory finish handoff sources
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); status=$$?; \
+	$(MAKE) --no-print-directory checks_1.0 || status=1; exit $$status
+
+release_1.1: id_copy
+	$(MAKE) --no-print-directory id_synth id_eco id_handoff
+	signoff run signoff/$(DESIGN)_id.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); status=$$?; \
+	$(MAKE) --no-print-directory checks_1.1 || status=1; exit $$status
+
+release_1.1c: id_copy
+	$(MAKE) --no-print-directory compact_build
+	signoff run signoff/$(DESIGN)_compact.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); status=$$?; \
+	$(MAKE) --no-print-directory checks_1.1c || status=1; exit $$status
+
+release_1.1-133: speed_copy
+	$(MAKE) --no-print-directory speed_build
+	signoff run signoff/$(DESIGN)_133.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); status=$$?; \
+	$(MAKE) --no-print-directory checks_1.1-133 || status=1; exit $$status
+
+# build_in_background NAME, TARGET: runs TARGET and leaves its exit status in build/checks/NAME.status
+define build_in_background
+($(MAKE) --no-print-directory $(2) > build/checks/$(1).log 2>&1; echo $$? > build/checks/$(1).status) &
+endef
+
+# wait_for NAME: waits for a background step's status file
+define wait_for
+while [ ! -f build/checks/$(1).status ]; do sleep 20; done
+endef
+
+signoff: id_copy speed_copy
+	@mkdir -p build/checks
+	@rm -f build/checks/*.status build/checks/signoff*.log
 	@status=0; \
-	($(MAKE) --no-print-directory compact_build > build/checks/compact_build.log 2>&1; \
-	  echo $$? > build/checks/compact_build.status) & \
+	$(call build_in_background,compact_build,compact_build) \
+	$(call build_in_background,speed_build,speed_build) \
 	if ! $(MAKE) --no-print-directory finish handoff sources > build/checks/flow_build.log 2>&1; then \
 	  echo "FAIL  release 1.0 was not built (log build/checks/flow_build.log)"; \
 	  tail -5 build/checks/flow_build.log; \
@@ -413,28 +540,33 @@ signoff: id_copy
 	  tail -5 build/checks/id_build.log; \
 	  status=1; \
 	fi; \
-	while [ ! -f build/checks/compact_build.status ]; do sleep 20; done; \
+	$(call wait_for,compact_build); \
 	if [ "$$(cat build/checks/compact_build.status)" = 0 ]; then \
-	  signoff run signoff/$(DESIGN)_compact.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/checks/signoff_compact.log 2>&1 || status=1; \
+	  (signoff run signoff/$(DESIGN)_compact.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/checks/signoff_compact.log 2>&1; \
+	    echo $$? > build/checks/signoff_compact.status) & \
 	else \
 	  echo "FAIL  the compact was not built (log build/checks/compact_build.log)"; \
 	  tail -5 build/checks/compact_build.log; \
 	  status=1; \
 	fi; \
+	$(call wait_for,speed_build); \
+	if [ "$$(cat build/checks/speed_build.status)" = 0 ]; then \
+	  signoff run signoff/$(DESIGN)_133.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/checks/signoff_133.log 2>&1; \
+	  echo $$? > build/checks/signoff_133.status; \
+	else \
+	  echo "FAIL  the speed grade was not built (log build/checks/speed_build.log)"; \
+	  tail -5 build/checks/speed_build.log; \
+	  status=1; \
+	fi; \
 	wait; \
-	for run in signoff signoff_id signoff_compact; do \
+	for run in signoff signoff_id signoff_compact signoff_133; do \
 	  test -f build/checks/$$run.log && cat build/checks/$$run.log; \
-	done; \
-	for run in signoff signoff_id; do \
 	  test "$$(cat build/checks/$$run.status 2>/dev/null)" = 0 || status=1; \
 	done; \
-	for pair in $(SIGNOFF_CHECKS); do \
-	  scripts/run_check.sh $${pair%%:*} build/checks/$${pair##*:}.log $(MAKE) --no-print-directory $${pair##*:} || status=1; \
-	done; \
-	for pair in $(COMPACT_CHECKS); do \
-	  scripts/run_check.sh $${pair%%:*} build/checks/compact_$${pair##*:}.log $(COMPACT_MAKE) $${pair##*:} || status=1; \
-	done; \
-	scripts/run_check.sh compact_utilization build/checks/compact_utilization.log $(MAKE) --no-print-directory compact_utilization || status=1; \
+	$(MAKE) --no-print-directory checks_1.0 || status=1; \
+	$(MAKE) --no-print-directory checks_1.1 || status=1; \
+	$(MAKE) --no-print-directory checks_1.1c || status=1; \
+	$(MAKE) --no-print-directory checks_1.1-133 || status=1; \
 	exit $$status
 
 # METAL-ONLY TRIAL

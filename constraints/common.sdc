@@ -77,8 +77,10 @@ if {$test_state eq "free"} {
 
 # ASYNCHRONOUS RESETS
 # Both resets are asserted asynchronously and released through rana_sync, so
-# they carry no clock. Bound their spread to one core period instead.
-set_max_delay 8.333 -ignore_clock_latency -from [get_ports {rst_n aresetn}]
+# they carry no clock. Bound their spread to one functional core period
+# instead, in every mode.
+set core_bound $::env(CLK_PERIOD)
+set_max_delay $core_bound -ignore_clock_latency -from [get_ports {rst_n aresetn}]
 set_false_path -hold -from [get_ports {rst_n aresetn}]
 
 # CLOCK DOMAIN CROSSINGS
@@ -86,7 +88,7 @@ set_false_path -hold -from [get_ports {rst_n aresetn}]
 # settings word cross between clk and aclk. The handshake bits end in rana_sync
 # stages and the settings word is stable while sampled, so each crossing is
 # bounded to one core period and its hold check is left to that scheme.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks aclk] -to [get_clocks clk]
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks aclk]
+set_max_delay $core_bound -ignore_clock_latency -from [get_clocks aclk] -to [get_clocks clk]
+set_max_delay $core_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks aclk]
 set_false_path -hold -from [get_clocks aclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks aclk]

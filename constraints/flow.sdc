@@ -2,7 +2,7 @@
 # The flow closes function and shift in one pass at the functional periods.
 # Scan enable and test mode stay free, so that repair buffers the scan enable
 # tree and hold repair sees the shift paths.
-set clk_period  8.333
+set clk_period  $::env(CLK_PERIOD)
 set aclk_period 16.666
 set test_state  free
 

@@ -1,5 +1,6 @@
 # FUNCTIONAL MODE
-set clk_period  8.333
+# The core period is the configuration's own, from the environment.
+set clk_period  $::env(CLK_PERIOD)
 set aclk_period 16.666
 set test_state  0
 

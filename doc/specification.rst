@@ -760,23 +760,50 @@ smaller than any the document measured, so we keep two and let placed timing
 decide.
 
 Any adder whose stage misses timing after placement moves to a full tree
-(``BLOCK = WIDTH`` on its instance). The placed slack of each adder's stage is
-recorded here after placement. Gate levels count the generate and propagate
-gate, each prefix cell and the sum XOR, and lateral wires count generate and
-propagate pairs and the block carry across the busiest bit boundary.
+(``BLOCK = WIDTH`` on its instance). Gate levels count the generate and
+propagate gate, each prefix cell and the sum XOR, and lateral wires count
+generate and propagate pairs and the block carry across the busiest bit
+boundary.
 
-================  ====================  =====  =====  ======  =======  =======  ==============
-Adder             Instance              Width  Block  Blocks  Levels   Wires    Placed slack
-================  ====================  =====  =====  ======  =======  =======  ==============
-SAD pair sum      ``g_pair[*].u_add``   8      4      2       6 / 5    6 / 14   not yet placed
-SAD quad sum      ``g_quad[*].u_add``   10     4      3       8 / 6    6 / 18   not yet placed
-SAD row sum       ``u_row_add``         10     4      3       8 / 6    6 / 18   not yet placed
-SAD accumulator   ``u_acc_add``         14     4      4       11 / 6   6 / 26   not yet placed
-Blend difference  ``u_cur_minus_ref``,  12     8      2       7 / 6    14 / 22  not yet placed
+================  ====================  =====  =====  ======  =======  =======
+Adder             Instance              Width  Block  Blocks  Levels   Wires
+================  ====================  =====  =====  ======  =======  =======
+SAD pair sum      ``g_pair[*].u_add``   8      4      2       6 / 5    6 / 14
+SAD quad sum      ``g_quad[*].u_add``   10     4      3       8 / 6    6 / 18
+SAD row sum       ``u_row_add``         10     4      3       8 / 6    6 / 18
+SAD accumulator   ``u_acc_add``         14     4      4       11 / 6   6 / 26
+Blend difference  ``u_cur_minus_ref``,  12     8      2       7 / 6    14 / 22
                   ``u_ref_minus_cur``
-Noise product     ``u_noise_add``       20     8      3       11 / 7   14 / 38  not yet placed
-Blend sum         ``u_blend_add``       18     8      3       10 / 7   14 / 34  not yet placed
-================  ====================  =====  =====  ======  =======  =======  ==============
+Noise product     ``u_noise_add``       20     8      3       11 / 7   14 / 38
+Blend sum         ``u_blend_add``       18     8      3       10 / 7   14 / 34
+================  ====================  =====  =====  ======  =======  =======
+
+The slack of each adder's stage is the worst setup slack of the registers
+that capture it, at the slow corner, written by ``scripts/adder_slack.tcl``.
+Every path into those registers passes through the adder. The pair and quad
+sums share one stage (``pipe_sum``), as do the row sum and the accumulator
+(``pipe_acc``). The 1.1c figures come from the routed database of run
+signoff-10 with its sign-off parasitics and propagated clocks. The flow reads
+the kit's standard-cell Liberty, while the sign-off command reads an older
+revision of it, whose delays gave every stage 0.20 to 0.30 ns more (+0.720 ns
+for the noise product at 8.333 ns), so these figures are the more
+conservative ones.
+
+=====================  ============  ============
+Stage                  1.1c routed   1.1c routed
+                       8.333 ns      timed at 7.5 ns
+=====================  ============  ============
+pair and quad sums     +3.461        +2.628
+row sum, accumulator   +2.046        +1.213
+blend difference       +1.020        +0.187
+noise product          +0.501        -0.332
+blend sum              +3.872        +3.039
+=====================  ============  ============
+
+The noise product is the one stage that the 1.1c layout leaves short of
+7.5 ns. Its path starts at the row select (``pipe_row_odd_1``) and runs
+through the partial products, the carry-save tree, ``u_noise_add`` and the
+saturation. The speed grade's figures are in its own section.
 
 Levels and wires are given for the blocks as built and for a full tree. The
 SAD adders sit in every ``u_sad.u_col[j].u_column`` and the blend adders in

@@ -20,6 +20,7 @@ foreach macro $macros {
 set flow_dir   $::env(FLOW_DIR)
 set design     $::env(DESIGN)
 set flow_sdc   constraints/flow.sdc
+set extra_sdc  {}                      ;# read after the mode's own file
 set dont_use   {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # FLOORPLAN
@@ -33,6 +34,7 @@ set cur_channel      60.0              ;# u_cur to u_ref0, both halos and no row
 set line_channel     60.0              ;# u_line1 to u_line2, both halos and no rows
 set pin_edge_rows    0                 ;# rows in front of every SRAM pin edge
 set min_row_sites    20
+set capture_at_pins  0                 ;# SRAM capture flops fixed at the pins
 
 # Scan twins, which size the core before the flops are swapped.
 set scan_twins {
@@ -150,13 +152,16 @@ proc read_timing_libs {} {
 # left unconstrained. Only the resets lack an input delay, since a
 # set_max_delay bounds them.
 proc read_constraints {} {
-  global flow_sdc
+  global flow_sdc extra_sdc
   utl::redirectStringBegin
   read_sdc $flow_sdc
+  foreach sdc $extra_sdc {
+    read_sdc $sdc
+  }
   set text [utl::redirectStringEnd]
   puts -nonewline $text
   if {[string match -nocase *warning* $text]} {
-    error "$flow_sdc does not read cleanly"
+    error "[join [concat $flow_sdc $extra_sdc] { and }] do not read cleanly"
   }
 }
 

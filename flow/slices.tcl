@@ -167,6 +167,12 @@ foreach lane {0 1} {
   set top [row_at_or_below [expr {$top - ($lane_rows - 1) * $row_height - round($lane_gap * $dbu)}]]
 }
 
+# SRAM CAPTURE FLOPS
+if {$capture_at_pins} {
+  source [file join [file dirname [info script]] sram_capture.tcl]
+  place_sram_captures
+}
+
 # SLICE MAP
 file mkdir $flow_dir/slices
 set map [open $flow_dir/slices/slice_map.csv w]

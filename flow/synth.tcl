@@ -8,6 +8,9 @@ set macros   {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set abc_script [file dirname [info script]]/abc.script
 set port_cone_script ""
+set late_cones       {}
+set delay_script     [file dirname [info script]]/abc.script
+set abc_delay [expr {round($::env(CLK_PERIOD) * 1000)}]   ;# ps
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
   source $::env(FLOW_SETTINGS)
 }
@@ -47,16 +50,29 @@ close $constraints
 
 setundef -zero
 
+# A derivative may map the input cones of named registers for delay, where
+# its own mapping leaves them short of the period.
+if {[llength $late_cones]} {
+  set cone_args [list $::env(DESIGN)/c:[lindex $late_cones 0]]
+  foreach pattern [lrange $late_cones 1 end] {
+    lappend cone_args $::env(DESIGN)/c:$pattern %u
+  }
+  select -set late_cones {*}$cone_args {%ci*:-[Q,A_DOUT,B_DOUT,GCLK]} {t:$_*} %i
+  select -count @late_cones
+  abc -script $delay_script -liberty $cell_lib {*}$dont_use_args \
+      -constr $flow_dir/abc.constr -D $abc_delay @late_cones
+}
+
 # A derivative may map the logic from the input ports to their first
 # registers, with its whole input cone, by another script, so that every
 # input still reaches a register through at most two gates.
 if {$port_cone_script ne ""} {
   select -set port_cones i:* {%co*:-[Q,A_DOUT,B_DOUT,GCLK]} {t:$_*} %i {%ci*:-[Q,A_DOUT,B_DOUT,GCLK]} {t:$_*} %i
   abc -script $port_cone_script -liberty $cell_lib {*}$dont_use_args \
-      -constr $flow_dir/abc.constr -D 8333 @port_cones
+      -constr $flow_dir/abc.constr -D $abc_delay @port_cones
 }
 abc -script $abc_script -liberty $cell_lib {*}$dont_use_args \
-    -constr $flow_dir/abc.constr -D 8333
+    -constr $flow_dir/abc.constr -D $abc_delay
 splitnets
 opt_clean -purge
 

@@ -70,7 +70,8 @@ try {
 link_design ${design}_top
 
 # CLOCKS
-create_clock -name clk  -period 8.333  [get_ports clk]
+set clk_period $::env(CLK_PERIOD)
+create_clock -name clk  -period $clk_period [get_ports clk]
 create_clock -name aclk -period 16.666 [get_ports aclk]
 
 # With an ideal clock, OpenSTA takes the model's clock tree delay off every
@@ -93,7 +94,8 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 # PORT BUDGETS
 # The scan ports get a quarter of their clock's period, as in the block's
 # functional constraints, because the models are written in that mode only.
-set rows {
+set scan_budget [format %.3f [expr {0.25 * $clk_period}]]
+set rows [subst -nocommands -nobackslashes {
   {dma   in  clk  3.3   {cur_valid cur_data[*] ref_valid ref_data[*] wb_ready}}
   {dma   out clk  3.3   {cur_ready ref_ready wb_valid wb_data[*]}}
   {rgb   in  clk  4.2   {rgb_ready}}
@@ -102,13 +104,13 @@ set rows {
                          axi_bready axi_arvalid axi_araddr[*] axi_arprot[*] axi_rready}}
   {axi   out aclk 7.5   {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid
                          axi_rdata[*] axi_rresp[*]}}
-  {scan  in  clk  2.083 {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}}
-  {scan  out clk  2.083 {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}}
+  {scan  in  clk  $scan_budget {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}}
+  {scan  out clk  $scan_budget {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}}
   {scan  in  aclk 4.167 {scan_in[7]}}
   {scan  out aclk 4.167 {scan_out[7]}}
   {reset in  clk  -     {rst_n}}
   {reset in  aclk -     {aresetn}}
-}
+}]
 set problems {}
 set row_of {}
 foreach row $rows {
@@ -129,7 +131,7 @@ foreach row $rows {
   # Both resets are released through synchronizers, so as in the block's own
   # constraints they carry no clock and are bounded to one core period.
   if {$interface eq "reset"} {
-    set_max_delay 8.333 -from $row_ports
+    set_max_delay $clk_period -from $row_ports
   } elseif {$direction eq "in"} {
     set_input_delay  -clock $clock -max $budget $row_ports
     set_input_delay  -clock $clock -min 0.0     $row_ports

@@ -12,14 +12,6 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 # PORT BUDGETS AND ELECTRICAL
 # Scan ports get a quarter of their clock's period in every mode. In shift
 # the tester owns every port and each gets a quarter of the 40 ns period.

@@ -16,6 +16,18 @@ gds = "$id_flow/final/rana_tnr.gds"
 start = "$compact/final/rana_tnr.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 
+# MODES
+# The core period reaches the constraints from each configuration's own modes.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD = "8.333" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CLK_PERIOD = "8.333" }
+
 # COMPACT TARGETS
 [[goal]]
 figure = "die_area_um2"

@@ -24,3 +24,15 @@ max = 100
 [[goal]]
 figure = "nets_rerouted"
 max = 130
+
+# MODES
+# The core period reaches the constraints from each configuration's own modes.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD = "8.333" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CLK_PERIOD = "8.333" }

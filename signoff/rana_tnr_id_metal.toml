@@ -16,3 +16,15 @@ gds = "$trial_flow/final/rana_tnr.gds"
 [frozen]
 start = "$id_flow/final/rana_tnr.odb"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
+
+# MODES
+# The core period reaches the constraints from each configuration's own modes.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD = "8.333" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CLK_PERIOD = "8.333" }

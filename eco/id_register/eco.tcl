@@ -459,7 +459,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO $added_count cells added, [expr {$added_count - $added_fill}] of them logic and $added_fill fill"
-puts "ECO [expr {$start_fill_count - $start_fill}] fill cells of release 1.0 taken out"
+puts "ECO [expr {$start_fill_count - $start_fill}] fill cells of the start database $::env(START_DB) taken out"
 puts "ECO [dict size $touched] nets routed again, [llength $new_nets] of them new, $hold_cells hold cells, $round antenna rounds"
 
 # DATABASE, DEF AND NETLIST

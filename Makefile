@@ -10,7 +10,8 @@ FLOW_SETTINGS ?=
 export FLOW_SETTINGS
 
 SETTINGS := flow/settings.tcl flow/config.mk $(FLOW_SETTINGS)
-SDC      := constraints/flow.sdc constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+SDC      := constraints/flow.sdc constraints/func.sdc constraints/shift.sdc constraints/common.sdc \
+            constraints/line_reads.sdc constraints/scan_controls_133.sdc
 OPENROAD_RUN = $(OPENROAD) -no_init -exit -threads $(THREADS)
 
 .PHONY: synth floorplan scan pdn slices place check_floorplan early clean_flow FORCE

@@ -1170,3 +1170,218 @@ Figure              Bound       Derivation
 ``cells_added``     100         the 1.1 ECO's bound
 ``nets_rerouted``   130         the 1.1 ECO's bound
 ==================  ==========  ==================================================
+
+Speed grade (release 1.1-133)
+-----------------------------
+
+The speed grade, ``rana_tnr_133``, runs the core clock at 7.5 ns
+(133.33 MHz) for the chip's 1080p120 product. A 1088-line frame is 8,160
+tiles of 128 cycles, a 128-cycle gap at each of 68 block-row starts and
+about 2,300 cycles of drain, 1,055,500 cycles, so 120 frames need 126.7
+million cycles a second. Its function is that of release 1.1, ``ID`` value
+0x5254_0101 and metal-programmable release bits included, and every other
+target of release 1.0 holds. Two bounds come from the chip: the die may not
+exceed the 3,460,000 um2 that release 1.1 holds, and the workload power may
+not exceed release 1.1's energy per tile, 73.4 mW at 7.5 ns.
+
+It is built in two steps, as the compact is. The 1.0 RTL with the speed
+patch (``eco/speed/speed.patch``) is implemented with ``flow/speed.tcl`` in
+``build/speed/flow``, and the 1.1 patch and ECO script then go on that copy
+and its routed database in ``build/speed/id_register``.
+
+Time budget at 7.5 ns
+~~~~~~~~~~~~~~~~~~~~~
+
+The figures are OpenSTA's at the slow corner with the kit's Liberty, 5% OCV
+and a 0.19 ns clock edge, for one ``sg13g2_sdfrbpq_1`` capturing.
+
+============================================  ===========
+Flop to flop                                  ns
+============================================  ===========
+period                                        7.500
+setup uncertainty                             -0.250
+clock to output, ``sg13g2_sdfrbpq_1``, 11 fF  -0.428
+setup, 0.1 ns data edge                       -0.313
+logic and wire, before clock skew             6.509
+============================================  ===========
+
+==========  ===================  ===================  =================
+Macro       Clock to data, ns    Slack in one cycle   Read
+            (4 to 20 fF)         ns                   cycles
+==========  ===================  ===================  =================
+512x64      6.811 to 6.850       +0.142 to +0.091     2
+256x48      5.605 to 5.645       +1.347 to +1.296     1
+64x64       5.494 to 5.533       +1.458 to +1.407     1
+256x32      5.466 to 5.506       +1.486 to +1.435     1
+==========  ===================  ===================  =================
+
+The slack counts the macro and its capture flop on one clock edge. Any
+clock arrival between the two comes off it, and the 512x64 read keeps too
+little for that, so the line store is read in two cycles. The other macros
+keep single-cycle reads with about 1.3 ns, and the floorplan puts their
+capture flops beside the pins.
+
+Line store reads
+~~~~~~~~~~~~~~~~
+
+A read request of ``u_line0/1/2`` and its address are held for two cycles.
+The wrapper enables the macro in the first cycle only, and its capture flops
+load through their own clock gate on the second edge after the read. The
+kit's model changes ``A_DOUT`` only on a read, and no read starts between a
+read and its capture, so the path from the three line macros' ``A_CLK`` to
+their capture flops has two cycles for setup, and hold stays on the edge
+that starts the read (``constraints/line_reads.sdc``). The wrapper asserts
+that no read starts before the capture of the previous one. On a copy that
+enables the macro in both cycles of a request, that assertion stops 10 of
+the 11 bench runs (the AXI run does not use the line store).
+
+At one word in two cycles a pair that takes lines 12 to 15 in line order
+can miss its words before its next issue and stall the demosaic, so the
+rows change with the reads:
+
+- Reads are armed at pair 3 of tile row 14, three cycles before the first
+  pair opens, and at pair 0 of the last row in the row flush.
+- A pair takes the four lines in any order, each into its own ring row, and
+  each ring row has a clock gate of its own (24 more gates).
+- Writes of lines 12 to 14 go out in the cycle after their request, where
+  no read is held. Line 15 waits until every pair has its words.
+
+A tile now makes 8 reads instead of 14, 12 macro accesses a tile in all,
+and leaves 108 free cycles. In the row flush each column that loads waits
+3 cycles, so a frame drains 3(W - 1) cycles later. The tile path does not
+pass the line store, so the tile latency keeps its stages (table below).
+
+Trial
+~~~~~
+
+The 1.0 RTL was synthesized at 7.5 ns with the compact's ``&nf`` mapping
+and placed in its own outline (run speed-1). With ideal clocks and each
+clock gate's enable judged 0.37 ns early, 62 endpoints of ``clk`` failed,
+counted by ``scripts/endpoint_classes.tcl``:
+
+=====================================================  ==========  ==========
+Class                                                  Endpoints   Worst (ns)
+=====================================================  ==========  ==========
+SRAM read ``u_line2``                                  32          -0.125
+SRAM reads of the other macros                         0
+sliced adders, blend lane ``pipe_index_2``             4           -0.133
+sliced adders, blend lane ``pipe_sum_3``               1           -0.041
+deep cone ``u_in.cur_ready`` (from ``set_width``)      1           -0.575
+deep cones ``u_ref.partials``, ``u_ref.g_entry``       14          -0.541
+deep cone ``u_dem.u_kernel``                           10          -0.111
+clock-gate enables                                     0
+ports and crossings                                    0
+=====================================================  ==========  ==========
+
+The flow-only paths from ``scan_en`` into the ``aclk`` flops, which the
+functional and shift modes hold by case analysis, are left out of the count.
+Mapping the input cones of those registers, and of the registers within
+0.4 ns of the period, for delay (run speed-2) cleared every class but the
+line reads at placement. Through the clock tree and global routing, with the
+clock gates' real arrivals, only the line reads (-0.275 ns on ``u_line2``)
+and one port path (``rgb_ready`` into ``rgb_frame_done``, -0.034 ns) failed.
+No clock-gate enable came within 0.3 ns of the period. So the speed patch
+holds only the two-cycle line reads, and no cone is retimed.
+
+Synthesis
+~~~~~~~~~
+
+``&nf`` keeps its area recovery everywhere except in the input cones of
+these registers, which are mapped with 1.0's delay script (``late_cones``
+in ``flow/speed.tcl``). Each group failed in run speed-1 or came within
+0.4 ns of the period there.
+
+====================================  ==============================  ============
+Registers                             Path in run speed-1             Slack (ns)
+====================================  ==============================  ============
+``u_in.cur_ready_reg``                from ``set_width``, 21 levels   -0.575
+``u_ref.partials*``                   from ``ref1_wr_data``           -0.541
+``u_ref.g_entry*``                    from ``ref1_wr_data``           -0.428
+``u_blend.u_lane*.pipe_index_2*``     noise product                   -0.133
+``u_dem.u_kernel.*``                  gradient sums                   -0.111
+``u_blend.u_lane*.pipe_sum_3*``       blend sum                       -0.041
+``u_mv.group_entry*``                 from ``u_sad.res_base``         +0.041
+``u_blend.u_lane*.pipe_carry_3*``     blend carry                     +0.090
+``u_ref.ref_ready_reg``               from ``set_width``              +0.094
+``u_dem.u_rows.read_column*``         from ``set_width``              +0.260
+====================================  ==============================  ============
+
+Adders at 7.5 ns
+~~~~~~~~~~~~~~~~
+
+No adder moves to a full tree. The noise product, the one stage that the
+1.1c layout leaves short of 7.5 ns, is in a delay-mapped cone, and it was
+more than 0.3 ns clear of the period at global routing in run speed-2. The
+stage figures of the speed grade are in its run records.
+
+Area and energy
+~~~~~~~~~~~~~~~
+
+The die bound is the outline of release 1.0 and 1.1, 2,352.96 x 1,470.42 um.
+At 53% and 1.6:1 with 1.0's die margins, its core of 3,353,700 um2 holds
+1,777,400 um2 of cells and macros as the floorplan counts them, and so
+1,014,600 um2 of cells. Release 1.1c counts 945,000 um2, which leaves the
+speed grade about 69,600 um2 of cells, about a seventh of the 1.1c logic.
+
+Release 1.1c's 65.676 mW (run signoff-10) scales to 72.968 mW at 7.5 ns,
+which leaves 0.432 mW under the power bound. ``scripts/power_scale.py``
+estimates a synthesized netlist from 1.1c's per-instance power at the
+workload, scaled to the period, with the logic cells that the netlist adds
+or drops at their master's mean power. It does not see changes of activity,
+such as the line store's capture flops, which now load 8 times a tile
+instead of every cycle.
+
+==================================  ============  ===========  ============
+Netlist                             Cells (um2,   Power        Run
+                                    floorplan)    estimate mW
+==================================  ============  ===========  ============
+1.1c at 8.333 ns (signed off)       945,000       65.676       signoff-10
+1.0 RTL, ``&nf``, 7.5 ns            945,000       72.968       speed-1
+1.0 RTL, late cones, 7.5 ns         951,161       73.226       speed-2
+speed patch, late cones, 7.5 ns     963,015       73.626       speed-4
+==================================  ============  ===========  ============
+
+Latency
+~~~~~~~
+
+Counted from the bench's 272 cycles at N = 6 (run signoff-10), the speed
+grade adds no stage to the tile path, and the winner and smoother none.
+
+=========================================  =======  ==============
+Stage                                      Cycles   Measured total
+=========================================  =======  ==============
+release 1.1 (run signoff-10)                        272
+two-cycle line reads (not on the path)     0        271
+winner and smoother                        0
+=========================================  =======  ==============
+
+The bench measured 271 at N = 6 and 231 at N = 9 on the speed copy. The
+one cycle less comes from the later drain of the row flush, which moves the
+second and third frames of the workload by 21 and 41 cycles.
+
+Floorplan
+~~~~~~~~~
+
+The outline is derived at 53% and 1.6:1 from the speed netlist with the
+ties it shares, as for 1.1c, and the macros, pins, slices, trunk and grid
+follow the same rules. ``flow/sram_capture.tcl`` fixes every flop whose D
+pin an SRAM output drives on the nearest free sites in front of that pin,
+beyond the pin-side halo, before global placement. The channel beside
+``u_line2`` is 110 um, so that its rows beyond the two halos are 50 um
+wide, and row segments under 44 um are left out, since a segment gets both
+supplies only where it spans a TopMetal1 strap of each net (40 um pitch,
+4 um straps).
+
+Speed grade targets
+~~~~~~~~~~~~~~~~~~~
+
+Every target of release 1.0 holds, and the locked limits of the speed grade
+give 7.5 ns, the die and the power bounds. The ECO's own bounds were stated
+before the first layout run and are not moved.
+
+==================  ==========  ==================================================
+Figure              Bound       Derivation
+==================  ==========  ==================================================
+``cells_added``     100         the 1.1 ECO's bound
+``nets_rerouted``   130         the 1.1 ECO's bound
+==================  ==========  ==================================================

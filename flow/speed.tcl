@@ -20,12 +20,19 @@ set late_cones {
 }
 
 # CONSTRAINTS
-# The line store is read in two cycles.
-set extra_sdc [list constraints/line_reads.sdc]
+# The line store is read in two cycles, and the scan controls' trees toward
+# the aclk flops get four core cycles in the flow.
+set extra_sdc [list constraints/line_reads.sdc constraints/scan_controls_133.sdc]
 
 # FLOORPLAN
+# A row segment gets both supplies only where it spans a TopMetal1 strap of
+# each net, which needs the strap pitch and width, 44 um. The channel beside
+# u_line2 is 110 um, so that its rows beyond the two halos are 50 um wide,
+# and shorter segments are left out. With 100 um the speed netlist's core
+# put a VSS strap outside the 40 um of rows there (PSM-0069, run speed-3).
 set cur_channel   100.0
-set line_channel  100.0
+set line_channel  110.0
+set min_row_sites 92
 set pin_edge_rows 1
 set capture_at_pins 1
 

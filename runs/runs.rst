@@ -8,7 +8,8 @@ that the sign-off command passed without the figure being copied here.
 From run eco-1 on, the hold column gives release 1.1; signoff-7 gave
 +0.060 ns for release 1.0. From run synth-area-1 on, the rows give the
 compact derivative, and synth-area-1 gives the chosen mapping's trial
-placement in the 1.0 floorplan. "dev sign" marks a sign-off run on a build
+placement in the 1.0 floorplan. From run speed-1 on, the rows give the speed
+grade, timed at 7.5 ns. "dev sign" marks a sign-off run on a build
 folder outside a clean make signoff, which records no row.
 
 =============  =======  =========  ========  ========  =======  ========  ===  =============  ============
@@ -41,4 +42,7 @@ signoff-9      82bf29d  sign-off   +0.037    0.000     +0.056   0         0    2
 compact-3      3a529d2  dev sign   +0.464    0.000     +0.070   0         0    2268.0x1417.5  compact-3
 signoff-10     3a529d2  sign-off   +0.464    0.000     +0.070   0         0    2268.0x1417.5  signoff-10
 release-3      3a529d2  release    +0.464    0.000     +0.070   0         0    2268.0x1417.5  release-3
+speed-1        a837138  placement  -0.575    -8.957    not run  not run   n/a  2268.0x1417.5  speed-1
+speed-2        a837138  global rt  -0.183    -5.015    +0.079   0         n/a  2274.2x1421.3  speed-2
+speed-3        b29841e  grid       n/a       n/a       n/a      n/a       n/a  2280.0x1425.1  speed-3
 =============  =======  =========  ========  ========  =======  ========  ===  =============  ============

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
-# Setup misses of a placed database (CHECK_DB) by class, with estimated
-# parasitics. Before the tree a clock gate's own clock pin is ideal, though
+# Setup misses of a database (CHECK_DB) by class, with the parasitics of
+# SPEF or else estimated from placement. Before the tree a clock gate's own clock pin is ideal, though
 # it will run ahead of its flops, so its enable is then judged GATE_EARLY ns
 # earlier than the ideal clock gives.
 set gate_early [expr {[info exists ::env(GATE_EARLY)] ? $::env(GATE_EARLY) : 0.37}]
@@ -29,11 +29,18 @@ if {$clock_tree} {
   set gate_early 0.0
 }
 set_parasitics
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # SLICE REGISTERS
 set slice_stage {}
 set map_path [file join [file dirname [file dirname $check_db]] slices slice_map.csv]
+if {[info exists ::env(SLICE_MAP)] && $::env(SLICE_MAP) ne ""} {
+  set map_path $::env(SLICE_MAP)
+}
 set map [open $map_path]
 gets $map
 while {[gets $map line] >= 0} {
@@ -117,6 +124,21 @@ foreach class [lsort [dict keys $misses]] {
   lassign [dict get $misses $class] count worst worst_start worst_end
   puts $report [format "%-52s %6d %8.3f  %s -> %s" $class $count $worst $worst_start $worst_end]
 }
+# SRAM READS
+# Worst setup slack from each macro's clock pin, whether it fails or not.
+puts $report ""
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set macro [string map {\\ {}} [$inst getName]]
+  set path [lindex [find_timing_paths -path_delay max -corner slow -from [get_cells $macro] -sort_by_slack] 0]
+  if {$path eq ""} {
+    error "no timed path starts at $macro"
+  }
+  regsub {\.u_macro$} $macro {} wrapper
+  puts $report [format "sram read %-8s worst %+.3f ns to %s" $wrapper [get_property $path slack] \
+    [get_full_name [get_property $path endpoint]]]
+}
+
 puts $report "\nEvery failing endpoint\n"
 puts $report [join [lsort -real -index 0 $endpoints] "\n"]
 close $report

@@ -36,4 +36,3 @@ max = 100
 [[goal]]
 figure = "nets_rerouted"
 max = 130
-patience = 4

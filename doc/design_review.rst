@@ -412,3 +412,88 @@ No requirement was eased.
      - ``make signoff`` records all three configurations, and the rows are
        committed with the first passing run.
      - ``record`` in the compact's release run
+
+Review of the speed grade plan
+------------------------------
+
+The plan for the 133 MHz speed grade was read by a reader who had no part
+in it, with the requirements, the whole plan, the speed grade's draft
+limits and the sign-off command's help, and its budgets were recomputed
+from the kit's Liberty. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case on the old plan
+     - Severity
+     - Fix
+     - Covered by
+   * - 33
+     - The plan took the 512x64 access from the 8 ps clock-slew row. At a
+       0.19 ns clock edge and 4 fF it is 6.48 ns, 6.80 ns derated, and
+       ``sg13g2_sdfrbpq_1`` needs 0.29 ns of setup, so a capture flop at
+       the pins keeps +0.16 ns before clock derates and about 0 ns once the
+       SRAM and its flops part at the line store's gate. Found after the
+       clock tree, it would have cost a second synthesis.
+     - medium
+     - Two-cycle reads of the line store in the first speed patch: request
+       and address held two cycles, the macro enabled in the first, the
+       capture in the second, a multicycle of two (hold one) with its
+       reason, and an assertion that no read starts before the previous
+       read's capture.
+     - Setup of the line-read paths at the slow corner in the speed grade's
+       sign-off run and its ``exceptions`` check. The assertion stopped 10
+       of the 11 bench runs on a copy that enables the macro in both cycles
+       of a request.
+   * - 34
+     - The plan counted 28 cycles of margin from the measured 272, while its
+       own latency table summed to 278, so stages budgeted against the
+       table and against the measurement disagreed by 6 cycles.
+     - low
+     - The specification's latency table counts every added stage from the
+       bench's measured latency (272 at N = 6, run signoff-10).
+     - The bench's ``tile_latency`` on the speed copy (271 at N = 6) and the
+       locked goal ``bench_tile_latency``
+   * - 35
+     - ``cells = 62000`` with the command's size ratio of 1.5 admits 93,000
+       synthesized cells.
+     - medium
+     - Not taken. The ceiling follows release 1.0's rule, twice the planned
+       31,000, and the speed grade keeps the function and estimate, so
+       every configuration has the same bar.
+     - ``size`` in every sign-off run
+   * - 36
+     - With ties shared by eight the 1.0 netlist gives a die of about
+       3,341,800 um2, which leaves about 62,000 um2 of cells at 53% under
+       3,460,000 um2, and 73.4 mW allows no rise in energy per tile. 328
+       retiming flops and 5% growth from mapping at 7.5 ns give about
+       3,474,000 um2 and 74.6 mW.
+     - medium
+     - Bounds kept. The specification gives the speed patch an area and an
+       energy budget, new stages get clock gates, cones with slack keep
+       1.1c's area recovery, and a 7.5 ns synthesis with a power estimate
+       came before the outline (runs speed-1 and speed-2). No cone was
+       retimed.
+     - Goals ``die_area_um2`` and ``power_mw`` in the speed grade's sign-off
+       run, and the power estimates of runs speed-1 and speed-2
+   * - 37
+     - CI added only the speed grade's flow through placement, its floorplan
+       check and ``--early``, so the two-cycle read met the locked bench
+       only in ``make signoff``.
+     - low
+     - CI runs ``--only lock,design,bench`` on the speed grade, with
+       mutants and coverage on its copy, the newest RTL.
+     - CI on every landing
+   * - 38
+     - With ideal clocks a gate's enable is timed at its flops' edge, but
+       once the tree is built the gate's clock pin runs about 0.37 ns ahead,
+       so a trial at placement undercounts the class that limited
+       release 1.1.
+     - low
+     - The trial judged each enable 0.37 ns early at placement (run
+       speed-1) and again after the clock tree with propagated clocks (run
+       speed-2).
+     - Gating slack in the speed grade's sign-off run, and the class counts
+       of runs speed-1 and speed-2

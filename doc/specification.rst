@@ -789,21 +789,26 @@ revision of it, whose delays gave every stage 0.20 to 0.30 ns more (+0.720 ns
 for the noise product at 8.333 ns), so these figures are the more
 conservative ones.
 
-=====================  ============  ============
-Stage                  1.1c routed   1.1c routed
-                       8.333 ns      timed at 7.5 ns
-=====================  ============  ============
-pair and quad sums     +3.461        +2.628
-row sum, accumulator   +2.046        +1.213
-blend difference       +1.020        +0.187
-noise product          +0.501        -0.332
-blend sum              +3.872        +3.039
-=====================  ============  ============
+=====================  ============  ============  ============  ============
+Stage                  1.1c routed   1.1c routed   1.1-133       1.1-133
+                       8.333 ns      timed at      placed        routed
+                                     7.5 ns        7.5 ns        7.5 ns
+=====================  ============  ============  ============  ============
+pair and quad sums     +3.461        +2.628        +3.027        +2.803
+row sum, accumulator   +2.046        +1.213        +1.459        +1.018
+blend difference       +1.020        +0.187        +1.093        +0.752
+noise product          +0.501        -0.332        +0.013        +0.499
+blend sum              +3.872        +3.039        +3.034        +2.868
+=====================  ============  ============  ============  ============
 
 The noise product is the one stage that the 1.1c layout leaves short of
 7.5 ns. Its path starts at the row select (``pipe_row_odd_1``) and runs
 through the partial products, the carry-save tree, ``u_noise_add`` and the
-saturation. The speed grade's figures are in its own section.
+saturation. The speed grade maps that cone for delay, and its stage keeps
++0.499 ns once routed, so every adder keeps its blocks ("Speed grade").
+The 1.1-133 figures come from run speed-4, placed with ideal clocks and
+estimated wires, and routed with the sign-off run's parasitics and
+propagated clocks.
 
 Levels and wires are given for the blocks as built and for a full tree. The
 SAD adders sit in every ``u_sad.u_col[j].u_column`` and the blend adders in
@@ -1310,9 +1315,10 @@ Adders at 7.5 ns
 ~~~~~~~~~~~~~~~~
 
 No adder moves to a full tree. The noise product, the one stage that the
-1.1c layout leaves short of 7.5 ns, is in a delay-mapped cone, and it was
-more than 0.3 ns clear of the period at global routing in run speed-2. The
-stage figures of the speed grade are in its run records.
+1.1c layout leaves short of 7.5 ns, is in a delay-mapped cone. It was more
+than 0.3 ns clear of the period at global routing in run speed-2, and it
+kept +0.013 ns at placement and +0.499 ns once routed in run speed-4
+("Adders").
 
 Area and energy
 ~~~~~~~~~~~~~~~

@@ -9,7 +9,9 @@ SIGNOFF_DIR is the --out folder of a sign-off run (report.json and its
 timing reports), GRT_LOG the flow's global-route log and LOGS a
 comma-separated list of the project's check logs, which between them hold
 the floorplan check (starting utilization), the utilization check (cells by
-class) and the clock insertion check. A figure that no input gives stops
+class), the clock insertion check and the report of
+scripts/endpoint_classes.tcl on the routed database (failing setup endpoints
+by class and the worst slack of each SRAM read). A figure that no input gives stops
 the script with an error, so no cell of the table is left empty or guessed.
 
 The run records in runs/ paste its output.
@@ -49,6 +51,7 @@ def column(signoff_dir, grt_log, logs):
     capacitance = (signoff_dir / "timing/func/slow_1p08V_125C/max_capacitance.rpt").read_text()
 
     values = {}
+    values["clk period (ns)"] = f"{figure('period_ns'):.3f}"
     values["die (um2)"] = f"{figure('die_area_um2'):,.0f}"
     values["core (um)"] = f"{figure('core_width_um'):.1f} x {figure('core_height_um'):.1f}"
     for name in CLASSES:
@@ -62,6 +65,15 @@ def column(signoff_dir, grt_log, logs):
     values["clock skew (ns)"] = f"{figure('clock_skew_ns'):.3f}"
     match = find(r"^insertion\s+min ([\d.]+)\s+mean ([\d.]+)\s+max ([\d.]+) ns", text, "clock check insertion")
     values["flop and SRAM clock pins (ns)"] = f"{match.group(1)} to {match.group(3)}"
+    count = find(r": (\d+) endpoints under", text, "endpoint count of the class report").group(1)
+    classes = re.findall(r"^(cone|slice|sram read|gate enable|port|crossing) (\S.*?)\s+(\d+)\s+(-[\d.]+)  ", text, re.M)
+    values["failing setup endpoints"] = count
+    values["failing classes"] = "; ".join(f"{kind} {name} {number} ({worst})" for kind, name, number, worst in classes) or "none"
+    reads = re.findall(r"^sram read (\S+)\s+worst ([-+][\d.]+) ns", text, re.M)
+    if len(reads) != 8:
+        raise Missing("worst slack of all eight SRAM reads in the class report")
+    for macro, slack in sorted(reads):
+        values[f"{macro} read (ns)"] = slack
     values["clock slew (ps)"] = f"{figure('clock_slew_ps'):.1f}"
     match = find(r"^(\S+)\s+([\d.]+)\s+([\d.]+)\s+(-?[\d.]+) \((?:MET|VIOLATED)\)", capacitance,
                  "worst pin of max_capacitance.rpt")

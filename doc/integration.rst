@@ -354,3 +354,82 @@ the same feed pattern, and its workload power 65.7 mW (14.7 mW clock,
 ``sg13g2_buf_2`` (specification, "Compact flow").
 
 .. include:: pin_map_compact.rst
+
+Speed grade (release 1.1-133)
+-----------------------------
+
+The speed grade, ``rana_tnr_133``, has the function of release 1.1 with the
+core clock at 7.5 ns (133.33 MHz). ``ID`` at 0x030 reads 0x5254_0101, so
+software sees release 1.1 and uses its programming model, and the release
+bits stay programmable in metal. The figures of this section come from run
+speed-4, and ``make speed_build`` writes the views into
+``build/speed/id_register/flow/handoff/``. ``make speed_compare`` prints how
+they differ from those of the compact.
+
+These stay as in releases 1.0, 1.1 and 1.1c:
+
+* ports, their directions and widths, and the pin order on each edge (DMA
+  streams west, RGB east, AXI4-Lite and scan south, ``clk`` and ``rst_n`` at
+  the south-west corner), on the same layers and with the same pin size
+* ``aclk`` at 60 MHz, the resets and their minimum lengths, the two modes
+  (shift at 25 MHz), the eight scan chains and their ports
+* function, registers and the ``ID`` value
+* the port budgets in ns (3.3 ns for the DMA streams, 4.2 ns for RGB and
+  7.5 ns for AXI4-Lite), so the chip keeps the time outside the block that
+  it has at 120 MHz
+* the supply pins on the vertical TopMetal1 straps (4.0 um wide, each net
+  every 40 um), and the assumed chip TopMetal2 straps
+
+These differ:
+
+=============  ===============================================================
+View           Speed grade against the compact (1.1c)
+=============  ===============================================================
+clock          ``clk`` at 7.5 ns in the functional mode, where 1.0 to 1.1c
+               take 8.333 ns. Crossings and the resets are bounded by
+               7.5 ns.
+LEF            outline 2316.48 x 1447.74 um (3.35 mm2), between the
+               compact's 2304.48 x 1440.18 um and 1.1's 2352.96 x
+               1470.42 um. Pins keep their edges and order: west 34.02 to
+               593.46 um, south 20.64 to 699.36 um, east 818.58 to
+               1220.94 um, none more than 7.56 um from its place on the
+               compact. The pin map follows below.
+feed points    798 VDD and 798 VSS crossings, 57 TopMetal1 straps of each
+               net with 14 chip straps of each
+GDS, netlists  a new layout, with the line store read in two cycles and the
+               SRAM capture flops at the SRAM pins
+Liberty        the same pins and arcs with new values. 750 of the 1,170
+               slow tables move by more than 20 ps against the compact's
+SPEF           new parasitics for every net
+SDC            the same constraints at 7.5 ns, with a multicycle path of two
+               from the three line macros to their capture flops
+               (``constraints/line_reads.sdc``)
+slice map      the same registers, on new sites
+=============  ===============================================================
+
+The chip must take the speed grade's own Liberty and SDC. At the slow
+corner the worst DMA output (``cur_ready``) leaves 3.258 ns after the clock
+edge at the block's pin, against the compact's 3.328 ns (``ref_ready``). At
+the fast corner the DMA inputs must be held 0.595 ns after the clock edge at
+the pin (``cur_data[14]``), where the compact asked 0.700 ns and 1.1
+0.448 ns, and the scan inputs 0.452 ns (``scan_in[1]``). The port timing
+summaries in the hand-off folder give every port group at each corner.
+
+The chip balances against the speed grade's own ``clk`` insertion, measured
+as for 1.0 on the ECO database (the ``speed_clock_insertion`` check, and
+``CLOCK_CORNER=fast``):
+
+=========  ======  =========  =========  =========  ========
+Clock      Corner  Min (ns)   Mean (ns)  Max (ns)   Skew
+=========  ======  =========  =========  =========  ========
+``clk``    slow    1.731      1.919      2.153      0.422
+``clk``    fast    0.820      0.915      1.032      0.212
+``aclk``   slow    0.683      0.932      1.002
+``aclk``   fast    0.315      0.431      0.467
+=========  ======  =========  =========  =========  ========
+
+The mean ``clk`` insertion is back at 1.1's (1.923 ns), 0.179 ns earlier
+than the compact's. Of the 10,405 flops, 8,416 (80.9%) sit behind a clock
+gate.
+
+.. include:: pin_map_133.rst

@@ -45,4 +45,5 @@ release-3      3a529d2  release    +0.464    0.000     +0.070   0         0    2
 speed-1        a837138  placement  -0.575    -8.957    not run  not run   n/a  2268.0x1417.5  speed-1
 speed-2        a837138  global rt  -0.183    -5.015    +0.079   0         n/a  2274.2x1421.3  speed-2
 speed-3        b29841e  grid       n/a       n/a       n/a      n/a       n/a  2280.0x1425.1  speed-3
+speed-4        cb25320  dev sign   +0.225    0.000     +0.068   0         0    2280.0x1425.1  speed-4
 =============  =======  =========  ========  ========  =======  ========  ===  =============  ============

@@ -9,34 +9,35 @@ demosaics it into RGB pairs for the display pipeline. It holds eight SRAM
 macros and, at `SAD_COLUMNS = 6`, 41,065 logic cells. Release 1.1 adds a
 read-only `ID` register as a functional ECO on the routed database of
 release 1.0. The compact derivative (1.1c) implements release 1.1 on a die
-4.1% smaller, with reset ties shared and the synthesis area recovered.
+4.1% smaller, with reset ties shared and the synthesis area recovered. The
+speed grade (1.1-133) implements release 1.1 with the core clock at 7.5 ns
+(133 MHz) for the chip's 1080p120 product.
 
-| Release 1.0 and 1.1 | Compact derivative (1.1c) |
-|---|---|
-| ![Routed rana_tnr](doc/images/rana_tnr_routed.png) | ![Routed rana_tnr-compact](doc/images/rana_tnr_compact_routed.png) |
+| Release 1.0 and 1.1 | Compact derivative (1.1c) | Speed grade (1.1-133) |
+|---|---|---|
+| ![Routed rana_tnr](doc/images/rana_tnr_routed.png) | ![Routed rana_tnr-compact](doc/images/rana_tnr_compact_routed.png) | ![Routed rana_tnr_133](doc/images/rana_tnr_133_routed.png) |
 
 Metal2 to Metal5 and TopMetal1 of the final GDS of run signoff-6 (left, `make
-picture_routed`) and of the compact's ECO database of run signoff-10 (right,
-`make compact_picture`). The eight SRAMs
-are the large blocks along the edges and in the centre, and the vertical
-TopMetal1 straps carry the supply pins.
+picture_routed`), of the compact's ECO database of run signoff-10 (middle,
+`make compact_picture`) and of the speed grade's ECO database of run
+speed-4 (right, `make speed_picture`). The eight SRAMs are the large blocks
+along the edges and in the centre, and the vertical TopMetal1 straps carry
+the supply pins.
 
 **Releases 1.0, 1.1 and the compact derivative 1.1c are signed off and
-released.** Run signoff-10 rebuilt all three from a clean clone of commit
-`3a529d2` with an empty `build/` (`make signoff THREADS=8
-SIGNOFF_ARGS=--record`). The 1.0 placement matched its released digest, the
-sign-off command gave `SIGNOFF PASS` on all three configurations, and every
-project check passed on each database. `signoff run
-signoff/rana_tnr_compact.toml --release` on the same database then gave
-`SIGNOFF PASS` (run release-3), and the compact's placement digest is
-committed in `eco/compact/`. The compact's die is 4.1% smaller than 1.1's and its
-workload power 0.459 mW lower. Figures of 1.0 and 1.1 come from signoff-7
-at commit `88dfec2` and those of the compact from signoff-10 at commit
-`3a529d2`, unless a row names another run. The 1.0 and 1.1 rows of
-`runs/signoff.csv` came out of signoff-10 identical to those of signoff-7.
-Later commits add only documents, run records, the compact's record rows
-and its digest, and make `make compact_digest` create its folder, which it
-failed to do at `3a529d2`. `runs/runs.rst` lists every run.
+released. The speed grade 1.1-133 is not yet signed off or released.** Run
+signoff-10 rebuilt the first three from a clean clone of commit `3a529d2`
+with an empty `build/` (`make signoff THREADS=8 SIGNOFF_ARGS=--record`),
+with `SIGNOFF PASS` on all three and every project check passing, and
+release-3 released the compact. The speed grade was built from commit
+`cb25320` and signed off outside make (run speed-4): the sign-off command
+passed 30 of its 31 checks, all six project checks passed, and `record`
+failed only because `runs/signoff.csv` holds no row of `rana_tnr_133` until
+a clean `make signoff` records one. Figures of 1.0 and 1.1 come from
+signoff-7 at commit `88dfec2`, those of the compact from signoff-10 at
+commit `3a529d2` and those of the speed grade from speed-4 at commit
+`cb25320`, unless a row names another run. Later commits add documents, run
+records and scripts that read the results. `runs/runs.rst` lists every run.
 
 ## Releases
 
@@ -45,13 +46,47 @@ failed to do at `3a529d2`. `runs/runs.rst` lists every run.
 | 1.0 | `fa12ca8` | signoff-6, release-1 (rebuilt in signoff-7 and signoff-9) | the engine; 0x030 reads 0 |
 | 1.1 | `88dfec2` | signoff-7, release-2 (rebuilt in signoff-9) | 1.0 with the `ID` register (0x030 reads 0x5254_0101), 60 cells added by ECO on the 1.0 database, release bits set in metal |
 | 1.1c | `3a529d2` | signoff-10, release-3 | the function of 1.1 on a 2304.48 x 1440.18 um die: reset ties shared by up to eight pins, `&nf` mapping, rows in front of every SRAM pin, clock delay chains of `sg13g2_buf_2`, the 1.1 ECO on its routed database |
+| 1.1-133 | `cb25320` (not released) | speed-1 to speed-4 | the function of 1.1 with `clk` at 7.5 ns on a 2316.48 x 1447.74 um die: two-cycle reads of the line store (`eco/speed/speed.patch`), 1.1c's mapping with the late cones mapped for delay, SRAM capture flops at the pins, the 1.1 ECO on its routed database |
 
 Releases 1.0 and 1.1 stay buildable: their RTL, bench and flow scripts
 build the same databases, which the ECO accepts only when the 1.0 placement
 matches the committed digest of the released one. The 1.1 RTL and bench are
 a patch (`eco/id_register/`) that `make id_copy` applies to a copy under
 `build/`. The compact's settings are `flow/compact.tcl`, which the flow reads
-after `flow/settings.tcl` (specification, "Compact derivative").
+after `flow/settings.tcl` (specification, "Compact derivative"). The speed
+grade's settings are `flow/speed.tcl`, and its RTL is the 1.0 RTL with the
+speed patch, on which the 1.1 patch then goes (specification, "Speed
+grade"). The core period reaches the constraints as `CLK_PERIOD`, from make
+for the flow and from each sign-off configuration's own modes.
+
+## Targets of the speed grade (1.1-133)
+
+Figures of the speed grade come from run speed-4 at commit `cb25320`, and
+those of the compact from run signoff-10 at commit `3a529d2`. The speed
+grade holds its own locked limits (`signoff/rana_tnr_133.limits.toml`):
+every target of 1.0 with `clk` at 7.5 ns, the chip's die and power bounds,
+and the ECO bounds of 1.1 (specification, "Speed grade targets").
+
+| Target | Limit | 1.1-133 | 1.1c |
+|---|---|---|---|
+| Core clock, functional mode | 7.5 ns (1.1c: 8.333 ns) | 7.5 ns | 8.333 ns |
+| Setup, slow corner, extracted, both modes | 0 ns or better | +0.225 ns (func), +4.094 ns (shift) | +0.464, +4.500 ns |
+| Hold, every corner, extracted, both modes | 0 ns or better | +0.068 ns at the fast corner, +0.171 ns at the slow | +0.070, +0.162 ns |
+| Die area (goal) | at most 3,460,000 um2 | 3,353,661 um2, 2316.48 x 1447.74 um | 3,318,866 um2 |
+| Core | 53% starting utilization, 1.6:1 | 2280.00 x 1425.06 um, 53.1% at placement (57.9% at the end, fill aside) | 2268.00 x 1417.50 um, 53.1% (57.8%) |
+| Power, workload, typical corner (goal) | at most 73.4 mW | 71.952 mW (16.1 mW clock, 8.7 mW SRAMs) | 65.676 mW at 8.333 ns |
+| Clock slew at register clock pins, typical | 150 ps | 47.5 ps | 48.2 ps |
+| `clk` insertion and skew, slow corner, every flop and SRAM clock pin | 2.7 ns, 0.6 ns | 1.731 to 2.153 ns, mean 1.919 ns, skew 0.422 ns | 1.922 to 2.242 ns, mean 2.098 ns, skew 0.320 ns |
+| Crossings and reset bounds | 7.5 ns | 7.5 ns, `crossings` and `constrained` pass | 8.333 ns |
+| Tile period and latency (bench) | 128 and 300 cycles | 128, 271 | 128, 272 |
+| ECO cells added, nets rerouted (goals) | at most 100, 130 | 44, 86 | 46, 90 |
+| Frozen pins, pin order, outline, placement, clock tree | no change from the speed grade's start | 0 changes each | 0 changes each |
+| Line-read multicycle | assertion in the design | the wrapper's assertion, seen to fail on a copy that reads in consecutive cycles | n/a |
+| Static IR drop, per rail | 3% | 0.054% | 0.038% |
+| DRC, LVS | clean | 0 DRC markers, LVS clean (SRAMs as black boxes) | clean |
+| Coverage, mutants | 90%, 85% and 70% | 100%, 99.6%, 100%, 95% | 100%, 99.6%, 93.3%, 95% |
+| Project checks | pass | 6 of 6 pass (port registers, scan shift, four-state reset, clock insertion, slice map, utilization) | 6 of 6 |
+| Sign-off command | `SIGNOFF PASS` | 30 of 31 checks pass; `record` fails until a clean `make signoff` records the speed grade's rows | `SIGNOFF PASS` |
 
 ## Targets of the compact derivative (1.1c)
 
@@ -202,18 +237,68 @@ Closed for the compact derivative:
 Open for the compact derivative:
 
 - The mean `clk` insertion at the slow corner is 0.175 ns later than 1.1's
-  (2.098 against 1.923 ns by the project's clock check; 2.136 against
-  1.964 ns in the sign-off command's figure). Before
-  balancing, the compact's latest sink already arrives 0.27 ns later than
-  1.0's (2.562 against 2.295 ns in the clock tree log), and balancing
-  raises the rest towards it. Which subtree is late, and why, was not
-  traced. The insertion stays within its 2.7 ns limit.
-- The 1.1 ECO's log line "fill cells of release 1.0 taken out" also
-  appears when it runs on the compact, where the fill is the compact's.
+  (2.098 against 1.923 ns by the project's clock check). The cause was
+  traced in run speed-4: before balancing, the compact's latest sinks are
+  the settings registers of `u_cfg.u_core` behind their one clock gate,
+  placed at the south edge about 750 um from the trunk's end (2.562 ns,
+  against 1.0's latest, the demosaic kernel, at 2.295 ns). Balancing raises
+  every subtree to within 0.35 ns of the latest, so a compact sink carries
+  2.7 delay buffers on average against 0.8 in 1.1. The insertion stays
+  within its 2.7 ns limit, and the compact is released as it is.
 - The views differ from 1.1's in every timing table (integration notes,
   "Compact derivative"), as a new layout must. The chip must take the
   compact's own Liberty: at the fast corner its DMA inputs ask to be held
   0.700 ns after the clock edge at the pin, where 1.1 asked 0.448 ns.
+
+Closed for the speed grade (1.1-133), at commit `cb25320` unless named:
+
+- The specification's section "Speed grade", written from runs speed-1 and
+  speed-2 before any RTL change other than the two-cycle line reads: the
+  time budget of a flop-to-flop path and of each SRAM read at 7.5 ns, the
+  trial's failing endpoints by class, the late cones that keep 1.0's
+  mapping, the adders at 7.5 ns, the area and energy budgets under the two
+  chip bounds, the latency counted from the measured 272 cycles, the
+  floorplan rules and the ECO bounds. The adder table now holds the routed
+  stage slack of 1.1c and the placed and routed slack of the speed grade.
+- The speed patch (`eco/speed/speed.patch`): two-cycle reads of the line
+  store, with its multicycle in `constraints/line_reads.sdc` and the
+  wrapper's assertion, which stopped 10 of the 11 bench runs on a copy that
+  reads in consecutive cycles. No cone is retimed, since delay mapping
+  closed every cone of the trial (run speed-2); a retiming of `u_in` and
+  `u_ref` was written and passed the bench, and is kept out because its 54
+  flops would spend power that the bound needs.
+- `flow/speed.tcl` with 1.1c's gains (shared ties, rows in front of every
+  SRAM pin, `sg13g2_buf_2` delay chains), the late cones, the SRAM capture
+  flops fixed at their pins (`flow/sram_capture.tcl`, 408 flops, data nets
+  of 50.7 um at most), a 110 um channel beside `u_line2` and no row segment
+  under 44 um (run speed-3).
+- `signoff/rana_tnr_133.toml` with the locked limits, its own modes at
+  7.5 ns and its own feed points; every configuration now sets its period
+  in its own modes. Run speed-4 passed every check of the command but
+  `record`, and all six project checks, with power 71.952 mW against
+  73.4 mW and setup +0.225 ns.
+- `make signoff` builds and signs off 1.0, 1.1, 1.1c and the speed grade
+  and runs every project check on each; `make release_1.0`, `release_1.1`,
+  `release_1.1c` and `release_1.1-133` build and sign off one release
+  alone. CI adds the speed grade's bench with mutants and coverage moved to
+  its copy, and its flow through placement with the floorplan check and
+  `--early`.
+- The 1.1 ECO's log now names the database that it opens ("fill cells of
+  the start database ... taken out").
+
+Open for the speed grade:
+
+- Not signed off: `record` needs the speed grade's rows, which a clean
+  `make signoff` with `--record` writes. That run, and the release run
+  after it, had not ended at this commit.
+- Not released: no placement digest is committed, so its ECO checks none
+  ("DIGEST none" in its log).
+- The chip must take the speed grade's own Liberty and SDC. At the fast
+  corner its DMA inputs ask to be held 0.595 ns after the clock edge at the
+  pin (integration notes, "Speed grade").
+- The sign-off command proved the design equal to its RTL only in part:
+  9 of 33,325 compare points of the demosaic kernel rest on 20,000 random
+  cycles (`rtl`, "not a full proof"), as in the earlier releases.
 
 Open or left unchecked, each with its reason, for both releases unless
 marked:
@@ -260,8 +345,8 @@ marked:
 The project needs the installed `signoff` command (version 1.6 or later),
 which is its sign-off: only `SIGNOFF PASS` from `signoff run
 signoff/rana_tnr.toml` (1.0), `signoff run signoff/rana_tnr_id.toml`
-(1.1) and `signoff run signoff/rana_tnr_compact.toml` (1.1c) signs a release
-off. It also needs Yosys with `read_slang`, OpenROAD
+(1.1), `signoff run signoff/rana_tnr_compact.toml` (1.1c) and `signoff run
+signoff/rana_tnr_133.toml` (1.1-133) signs a release off. It also needs Yosys with `read_slang`, OpenROAD
 and OpenSTA, Verilator 5, Icarus Verilog, KLayout, GNU patch, Python 3 with
 NumPy, KLayout's Python module (for the layout picture and the view check)
 and the IHP SG13G2 PDK in `$PDK_ROOT`.
@@ -269,15 +354,20 @@ and the IHP SG13G2 PDK in `$PDK_ROOT`.
 ## Use
 
 The test command is `make ci`. It runs the model's self-checks, the sign-off
-bench of both releases with coverage and mutants on release 1.1, the flow
-of 1.0 and of the compact through placement, the floorplan check and the
-early sign-off on each placed database, and the port check. `.ci/run` calls it on a clean checkout.
+bench of 1.0, 1.1 and the speed grade with coverage and mutants on the speed
+grade's copy (the newest RTL), the flows of 1.0, the compact and the speed
+grade through placement, the floorplan check and the early sign-off on each
+placed database, and the port check. `.ci/run` calls it on a clean checkout
+as `make -j 3 ci`, so that the placements and the benches run side by side.
 
 | Command | Result |
 |---|---|
 | `make synth` ... `make finish` | one stage each of release 1.0 (synth, floorplan, scan, pdn, slices, place, cts, grt, route, eco, finish), database in `build/flow/<stage>/` |
 | `make id_copy`, `id_synth`, `id_eco` | release 1.1: the patched copy in `build/id_register/src/`, its synthesis, and the ECO on the final 1.0 database in `build/id_register/flow/final/` |
-| `make signoff` | 1.0, 1.1 and the compact to GDS, their hand-off views, three sign-off runs and the project's checks on every database |
+| `make signoff` | 1.0, 1.1, the compact and the speed grade to GDS, their hand-off views, four sign-off runs and the project's checks on every database |
+| `make release_1.0`, `release_1.1`, `release_1.1c`, `release_1.1-133` | one release alone: its build, its sign-off run and its project checks |
+| `make speed_build` | the speed grade: the 1.0 RTL with `eco/speed/speed.patch` and `flow/speed.tcl` at 7.5 ns into `build/speed/flow/`, its feed points, and the 1.1 patch and ECO into `build/speed/id_register/flow/` with its views |
+| `make speed_place`, `speed_early`, `speed_compare`, `speed_picture`, `speed_utilization`, `speed_digest` | the speed grade through placement with its floorplan check, `--early` on it, its views against the compact's, its routed picture, its utilization and floorplan checks, and (at its release) its placement digest |
 | `make compact_build` | the compact: the 1.0 RTL with `flow/compact.tcl` into `build/compact/flow/`, its feed points, and the 1.1 ECO on it into `build/compact/id_register/flow/` with its views |
 | `make compact_place`, `compact_early` | the compact through placement with its floorplan check, and `--early` on it |
 | `make compact_compare`, `compact_picture`, `compact_utilization`, `compact_digest` | the compact's views against 1.1's, its routed picture, its utilization and floorplan checks, and (at its release) its placement digest |
@@ -287,7 +377,7 @@ early sign-off on each placed database, and the port check. `.ci/run` calls it o
 | `make id_metal_trial` | the release bits rewired to 1.2 on a copy of the 1.1 database, judged by the frozen check |
 | `make id_digest` | writes the digest of the released 1.0 placement (only for a new 1.0 release) |
 | `make early` | `signoff run --early` on the placed database |
-| `make bench` | sign-off bench of both releases, coverage and mutants of 1.1 |
+| `make bench` | sign-off bench of 1.0, 1.1 and the speed grade, coverage and mutants of the speed grade |
 | `make cases` | regenerate `tests/cases/` from the model |
 | `make picture`, `make picture_routed` | the placed and the routed layout pictures in `doc/images/` |
 | `tb/sim_sad_columns.sh` | the workload at `SAD_COLUMNS` 6 and 9 |
@@ -295,9 +385,10 @@ early sign-off on each placed database, and the port check. `.ci/run` calls it o
 `build/` holds everything that is built. Stages restart from the first one
 whose inputs changed, by content, and `SAD_COLUMNS` and `THREADS` (default
 8, fixed so that runs repeat) are make variables. `make signoff` builds
-the compact (7 threads) beside release 1.0, signs off 1.0 while it builds
-the 1.1 ECO, then signs off 1.1 and the compact, so that the three sign-off
-runs overlap with five jobs each (`SIGNOFF_JOBS`).
+the compact and the speed grade (7 threads each) beside release 1.0, signs
+off 1.0 while it builds the 1.1 ECO, then signs off 1.1, the compact and the
+speed grade, so that the four sign-off runs overlap with five jobs each
+(`SIGNOFF_JOBS`).
 
 A clean `make signoff` takes from about 2 hours to about 4.5 hours,
 depending on the machine:
@@ -309,6 +400,14 @@ depending on the machine:
 | signoff-7, commit `88dfec2` | 1.0 and 1.1 | this one | 116 min | 2,806 s and 2,859 s |
 | signoff-9, commit `82bf29d` | 1.0, 1.1 and the compact | this one | 106 min | 2,530 s, 2,540 s and 2,192 s |
 | signoff-10, commit `3a529d2` | 1.0, 1.1 and the compact | this one | 122 min | 2,785 s, 2,873 s and 2,388 s |
+| speed-4, commit `cb25320` | the speed grade alone, `make speed_build` then its sign-off run and checks, outside `make signoff` | this one | 45 min build, 45 min sign-off | 2,422 s |
+
+Each release also builds and signs off alone (`make release_1.0` and the
+others). Alone on this machine 1.0 took 98 minutes (signoff-6), and the
+speed grade about 95 minutes with its checks (speed-4). 1.1 and the compact
+were not run alone: each needs the 45-minute sign-off run after its build,
+and 1.1 first needs the 1.0 database. A `make signoff` of all four
+configurations (run signoff-11) had not ended at this commit.
 
 Each sign-off run spends most of its time in DRC, and the runs overlap.
 Scaled by the ratio of the two 1.0 runs (2.24), signoff-10 would take the

@@ -263,7 +263,10 @@ Closed for the speed grade (1.1-133), at commit `cb25320` unless named:
 - The speed patch (`eco/speed/speed.patch`): two-cycle reads of the line
   store, with its multicycle in `constraints/line_reads.sdc` and the
   wrapper's assertion, which stopped 10 of the 11 bench runs on a copy that
-  reads in consecutive cycles. No cone is retimed, since delay mapping
+  reads in consecutive cycles. `tests/faults/consecutive_line_reads.sh`
+  makes that copy again and passes only when the assertion stops the
+  workload run (it did, with the assertion's message); it fails when its
+  edit does not apply (seen). No cone is retimed, since delay mapping
   closed every cone of the trial (run speed-2); a retiming of `u_in` and
   `u_ref` was written and passed the bench, and is kept out because its 54
   flops would spend power that the bound needs.

@@ -285,7 +285,8 @@ Closed for the speed grade (1.1-133), at commit `cb25320` unless named:
   `release_1.1c` and `release_1.1-133` build and sign off one release
   alone. CI adds the speed grade's bench with mutants and coverage moved to
   its copy, and its flow through placement with the floorplan check and
-  `--early`.
+  `--early`. The whole CI passed on a clean clone of commit `3d3cba0` in
+  765 s, with `THREADS=4` beside a running `make signoff`.
 - The 1.1 ECO's log now names the database that it opens ("fill cells of
   the start database ... taken out").
 

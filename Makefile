@@ -444,8 +444,10 @@ speed_utilization:
 
 # SIGN-OFF
 # The compact and the speed grade build beside release 1.0. Release 1.0 is
-# signed off while the 1.1 ECO is built, then 1.1, the compact and the speed
-# grade, each with five jobs, so that the runs overlap on a 15-core machine.
+# signed off while the 1.1 ECO is built, then 1.1 and the compact, each with
+# five jobs, so that the runs overlap on a 15-core machine. The speed grade
+# is signed off once 1.0's run has ended, because four runs at once took
+# more than the machine's 48 GB and two were killed (run signoff-11).
 # The project's checks run on every database under their keys in
 # signoff/pending. Every step runs whatever the one before gave, and the
 # target fails at the end if any of them failed.
@@ -551,6 +553,7 @@ signoff: id_copy speed_copy
 	  status=1; \
 	fi; \
 	$(call wait_for,speed_build); \
+	$(call wait_for,signoff); \
 	if [ "$$(cat build/checks/speed_build.status)" = 0 ]; then \
 	  signoff run signoff/$(DESIGN)_133.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/checks/signoff_133.log 2>&1; \
 	  echo $$? > build/checks/signoff_133.status; \

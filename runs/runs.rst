@@ -46,4 +46,6 @@ speed-1        a837138  placement  -0.575    -8.957    not run  not run   n/a  2
 speed-2        a837138  global rt  -0.183    -5.015    +0.079   0         n/a  2274.2x1421.3  speed-2
 speed-3        b29841e  grid       n/a       n/a       n/a      n/a       n/a  2280.0x1425.1  speed-3
 speed-4        cb25320  dev sign   +0.225    0.000     +0.068   0         0    2280.0x1425.1  speed-4
+signoff-11     03c60ea  sign-off   +0.225    0.000     +0.068   0         0    2280.0x1425.1  signoff-11
+release-4      03c60ea  release    +0.225    0.000     +0.068   0         0    2280.0x1425.1  release-4
 =============  =======  =========  ========  ========  =======  ========  ===  =============  ============

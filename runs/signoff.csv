@@ -44,3 +44,19 @@ rana_tnr-id,setup_slack_ns,0.191153
 rana_tnr-id,synth_cells,62071
 rana_tnr-id,timed_endpoints,45544
 rana_tnr-id,wire_length_um,3.28212e+06
+rana_tnr_133,bench_tile_cycles,128
+rana_tnr_133,bench_tile_latency,271
+rana_tnr_133,cell_area_um2,1.11995e+06
+rana_tnr_133,core_area_um2,3.24914e+06
+rana_tnr_133,die_area_um2,3.35366e+06
+rana_tnr_133,excepted_endpoints,4046
+rana_tnr_133,exceptions,10
+rana_tnr_133,hold_slack_ns,0.067618
+rana_tnr_133,max_delays_ns,7.5
+rana_tnr_133,multicycles,3
+rana_tnr_133,period_ns,7.5
+rana_tnr_133,power_mw,71.9522
+rana_tnr_133,setup_slack_ns,0.225254
+rana_tnr_133,synth_cells,55393
+rana_tnr_133,timed_endpoints,45676
+rana_tnr_133,wire_length_um,3.1982e+06

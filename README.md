@@ -291,14 +291,16 @@ Closed for the speed grade (1.1-133), at commit `cb25320` unless named:
   alone. CI adds the speed grade's bench with mutants and coverage moved to
   its copy, and its flow through placement with the floorplan check and
   `--early`. The whole CI passed on a clean clone of commit `3d3cba0` in
-  765 s, with `THREADS=4` beside a running `make signoff`.
+  765 s, with `THREADS=4` beside a running `make signoff`, and on one of
+  `d5ac0ff` in 384 s, with `THREADS=4` beside the speed grade's ECO.
 - The 1.1 ECO's log now names the database that it opens ("fill cells of
   the start database ... taken out").
 - **Signed off and released.** Signoff-11 gave `SIGNOFF PASS` on the speed
   grade in a clean `make signoff` with `signoff/pending` empty and recorded
   its rows, and release-4 (`--release` on the same database) passed. Its
   placement digest (`eco/speed/placement.digest`, `make speed_digest`) is
-  committed, so its ECO now checks it.
+  committed, and the speed grade's ECO now checks it; the check passed on
+  the working build of run speed-4 (`PLACEMENT DIGEST PASS`).
 
 Open for the speed grade:
 
@@ -308,8 +310,6 @@ Open for the speed grade:
   on the same databases, and the target now waits for 1.0's run before the
   speed grade's. That schedule has not been run, so a clean `make signoff`
   of the final commit is still to do.
-- The speed grade's ECO checks its committed digest from now on. That
-  check was not run on a rebuilt database at the final commit.
 - The chip must take the speed grade's own Liberty and SDC. At the fast
   corner its DMA inputs ask to be held 0.595 ns after the clock edge at the
   pin (integration notes, "Speed grade").

@@ -48,4 +48,5 @@ speed-3        b29841e  grid       n/a       n/a       n/a      n/a       n/a  2
 speed-4        cb25320  dev sign   +0.225    0.000     +0.068   0         0    2280.0x1425.1  speed-4
 signoff-11     03c60ea  sign-off   +0.225    0.000     +0.068   0         0    2280.0x1425.1  signoff-11
 release-4      03c60ea  release    +0.225    0.000     +0.068   0         0    2280.0x1425.1  release-4
+signoff-12     185ab77  sign-off   +0.225    0.000     +0.068   0         0    2280.0x1425.1  signoff-12
 =============  =======  =========  ========  ========  =======  ========  ===  =============  ============

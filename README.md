@@ -26,23 +26,17 @@ the supply pins.
 
 **Releases 1.0, 1.1, the compact derivative 1.1c and the speed grade
 1.1-133 are signed off, and 1.1-133 is released (run release-4).** Run
-signoff-10 rebuilt the first three from a clean clone of commit `3a529d2`
-with an empty `build/`, with `SIGNOFF PASS` on all three. Run signoff-11
-ran `make signoff THREADS=8 SIGNOFF_ARGS=--record` on a clean clone of
-commit `03c60ea` with all four configurations. 1.0 and the speed grade gave
-`SIGNOFF PASS`, the 1.0 and compact placements matched their digests, and
-all 24 project checks passed. The sign-off runs of 1.1 and of the compact
-were killed by the out-of-memory killer, since four runs at once took more
-than the machine's 48 GB. They were run again by hand on the same databases
-in the same clone, and the speed grade's release run followed. `make signoff`
-now waits for 1.0's run before the speed grade's, and a clean `make
-signoff` of the final commit has not been run. Figures of 1.0 and 1.1 come
-from signoff-7 at commit `88dfec2`, those of the compact from signoff-10 at
-commit `3a529d2` and those of the speed grade from speed-4 at commit
-`cb25320`, which signoff-11 reproduced (same placement digest and record
-rows), unless a row names another run. Later commits add documents, run
-records, scripts that read the results, the speed grade's digest and the
-sign-off schedule. `runs/runs.rst` lists every run.
+signoff-12 ran `make signoff THREADS=8 SIGNOFF_ARGS=--record` on a clean
+clone of commit `185ab77` with an empty `build/`. It gave `SIGNOFF PASS` on
+all four configurations with `signoff/pending` empty, the placements of
+1.0, the compact and the speed grade matched their committed digests, all
+24 project checks and the four view checks passed, and the target ended
+with exit 0 after 129 minutes. Figures of 1.0 and 1.1 come from signoff-7
+at commit `88dfec2`, those of the compact from signoff-10 at commit
+`3a529d2` and those of the speed grade from speed-4 at commit `cb25320`,
+unless a row names another run. Signoff-12 reproduced every one of them
+(same placement digests and record rows). Later commits add only run
+records and this file. `runs/runs.rst` lists every run.
 
 ## Releases
 
@@ -51,7 +45,7 @@ sign-off schedule. `runs/runs.rst` lists every run.
 | 1.0 | `fa12ca8` | signoff-6, release-1 (rebuilt in signoff-7 and signoff-9) | the engine; 0x030 reads 0 |
 | 1.1 | `88dfec2` | signoff-7, release-2 (rebuilt in signoff-9) | 1.0 with the `ID` register (0x030 reads 0x5254_0101), 60 cells added by ECO on the 1.0 database, release bits set in metal |
 | 1.1c | `3a529d2` | signoff-10, release-3 | the function of 1.1 on a 2304.48 x 1440.18 um die: reset ties shared by up to eight pins, `&nf` mapping, rows in front of every SRAM pin, clock delay chains of `sg13g2_buf_2`, the 1.1 ECO on its routed database |
-| 1.1-133 | `03c60ea` | speed-4, signoff-11, release-4 | the function of 1.1 with `clk` at 7.5 ns on a 2316.48 x 1447.74 um die: two-cycle reads of the line store (`eco/speed/speed.patch`), 1.1c's mapping with the late cones mapped for delay, SRAM capture flops at the pins, the 1.1 ECO on its routed database |
+| 1.1-133 | `03c60ea` | speed-4, signoff-11, release-4 (rebuilt in signoff-12) | the function of 1.1 with `clk` at 7.5 ns on a 2316.48 x 1447.74 um die: two-cycle reads of the line store (`eco/speed/speed.patch`), 1.1c's mapping with the late cones mapped for delay, SRAM capture flops at the pins, the 1.1 ECO on its routed database |
 
 Releases 1.0 and 1.1 stay buildable: their RTL, bench and flow scripts
 build the same databases, which the ECO accepts only when the 1.0 placement
@@ -91,7 +85,7 @@ and the ECO bounds of 1.1 (specification, "Speed grade targets").
 | DRC, LVS | clean | 0 DRC markers, LVS clean (SRAMs as black boxes) | clean |
 | Coverage, mutants | 90%, 85% and 70% | 100%, 99.6%, 100%, 95% | 100%, 99.6%, 93.3%, 95% |
 | Project checks | pass | 6 of 6 pass (port registers, scan shift, four-state reset, clock insertion, slice map, utilization) | 6 of 6 |
-| Sign-off command | `SIGNOFF PASS` | `SIGNOFF PASS` in signoff-11 (rows recorded) and release-4; speed-4 passed 30 of 31, all but `record` | `SIGNOFF PASS` |
+| Sign-off command | `SIGNOFF PASS` | `SIGNOFF PASS` in signoff-11 (rows recorded), release-4 and signoff-12; speed-4 passed 30 of 31, all but `record` | `SIGNOFF PASS` |
 
 ## Targets of the compact derivative (1.1c)
 
@@ -286,7 +280,7 @@ Closed for the speed grade (1.1-133), at commit `cb25320` unless named:
   `record`, and all six project checks, with power 71.952 mW against
   73.4 mW and setup +0.225 ns.
 - `make signoff` builds and signs off 1.0, 1.1, 1.1c and the speed grade
-  and runs every project check on each (but see below); `make release_1.0`, `release_1.1`,
+  and runs every project check on each; `make release_1.0`, `release_1.1`,
   `release_1.1c` and `release_1.1-133` build and sign off one release
   alone. CI adds the speed grade's bench with mutants and coverage moved to
   its copy, and its flow through placement with the floorplan check and
@@ -299,17 +293,19 @@ Closed for the speed grade (1.1-133), at commit `cb25320` unless named:
   grade in a clean `make signoff` with `signoff/pending` empty and recorded
   its rows, and release-4 (`--release` on the same database) passed. Its
   placement digest (`eco/speed/placement.digest`, `make speed_digest`) is
-  committed, and the speed grade's ECO now checks it; the check passed on
-  the working build of run speed-4 (`PLACEMENT DIGEST PASS`).
+  committed, and the speed grade's ECO now checks it.
+- **One clean run of all four.** Signoff-12 (`make signoff` of a clean
+  clone of `185ab77`) gave `SIGNOFF PASS` on 1.0, 1.1, 1.1c and 1.1-133,
+  with the three placement digests matching (the speed grade's for the
+  first time in a clean build), all 24 project checks and the four view
+  checks passing, and exit 0 after 129 minutes.
 
 Open for the speed grade:
 
-- `make signoff` of all four configurations has not passed as one run.
-  In signoff-11 four sign-off runs at once ran out of memory and the runs
-  of 1.1 and of the compact were killed. They passed when run again by hand
-  on the same databases, and the target now waits for 1.0's run before the
-  speed grade's. That schedule has not been run, so a clean `make signoff`
-  of the final commit is still to do.
+- `make signoff` has little memory to spare on this machine. In
+  signoff-12 the used memory peaked at 45.9 GB of 48 GB while three
+  sign-off runs were in DRC, so a machine with less memory needs a smaller
+  `SIGNOFF_JOBS`, which was not tried.
 - The chip must take the speed grade's own Liberty and SDC. At the fast
   corner its DMA inputs ask to be held 0.595 ns after the clock edge at the
   pin (integration notes, "Speed grade").
@@ -407,8 +403,8 @@ off 1.0 while it builds the 1.1 ECO, then signs off 1.1 and the compact,
 and the speed grade once 1.0's run has ended, so that at most three
 sign-off runs of five jobs each (`SIGNOFF_JOBS`) share the machine.
 
-A clean `make signoff` takes from about 2 hours to about 4.5 hours,
-depending on the machine:
+A clean `make signoff` of all four configurations took 129 minutes here
+(signoff-12). Earlier runs with fewer configurations:
 
 | Run | Scope | Machine | Time | DRC of one run |
 |---|---|---|---|---|
@@ -418,21 +414,21 @@ depending on the machine:
 | signoff-9, commit `82bf29d` | 1.0, 1.1 and the compact | this one | 106 min | 2,530 s, 2,540 s and 2,192 s |
 | signoff-10, commit `3a529d2` | 1.0, 1.1 and the compact | this one | 122 min | 2,785 s, 2,873 s and 2,388 s |
 | signoff-11, commit `03c60ea` | 1.0, 1.1, the compact and the speed grade, four sign-off runs at once | this one | 120 min, with the runs of 1.1 and the compact killed after 12 minutes | 2,941 s (1.0) and 2,456 s (1.1-133) |
+| signoff-12, commit `185ab77` | 1.0, 1.1, the compact and the speed grade, the speed grade's sign-off run after 1.0's | this one | 129 min | 2,226 s, 2,324 s, 1,935 s and 1,962 s |
 | speed-4, commit `cb25320` | the speed grade alone, `make speed_build` then its sign-off run and checks, outside `make signoff` | this one | 45 min build, 45 min sign-off | 2,422 s |
 
 Each release also builds and signs off alone (`make release_1.0` and the
 others). Alone on this machine 1.0 took 98 minutes (signoff-6), and the
 speed grade about 95 minutes with its checks (speed-4). 1.1 and the compact
 were not run alone: each needs the 45-minute sign-off run after its build,
-and 1.1 first needs the 1.0 database. With the speed grade's run after
-1.0's, a full `make signoff` should take about 2 hours 50 minutes here
-(1.0's run ended 106 minutes into signoff-11, the speed grade's takes about
-45 minutes and the checks about 16), which is an estimate: that schedule
-has not been run yet.
+and 1.1 first needs the 1.0 database. In signoff-12 the three flows ended
+40 to 46 minutes in, the sign-off runs of 1.0, 1.1 and the compact 83 to
+92 minutes in, the speed grade's at 116 minutes, and the project checks
+took the last 13 minutes.
 
 Each sign-off run spends most of its time in DRC, and the runs overlap.
-Scaled by the ratio of the two 1.0 runs (2.24), signoff-10 would take the
-slower machine about 4 hours 30 minutes for all three, which is an estimate
-and was not run; it fits a working session, and the compact's release run
-(release-3, 16 minutes here) follows on the same database. `--record` and `--release` can't be given in one run, so a release
+Scaled by the ratio of the two 1.0 runs (2.24), signoff-12 would take the
+slower machine about 4 hours 50 minutes for all four, which is an estimate
+and was not run; a release run (release-3 and release-4, 16 and 22 minutes
+here) follows on the same database. `--record` and `--release` can't be given in one run, so a release
 is a second `signoff run ... --release` on the same database.

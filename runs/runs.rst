@@ -49,4 +49,5 @@ speed-4        cb25320  dev sign   +0.225    0.000     +0.068   0         0    2
 signoff-11     03c60ea  sign-off   +0.225    0.000     +0.068   0         0    2280.0x1425.1  signoff-11
 release-4      03c60ea  release    +0.225    0.000     +0.068   0         0    2280.0x1425.1  release-4
 signoff-12     185ab77  sign-off   +0.225    0.000     +0.068   0         0    2280.0x1425.1  signoff-12
+release-5      185ab77  release    +0.225    0.000     +0.068   0         0    2280.0x1425.1  release-5
 =============  =======  =========  ========  ========  =======  ========  ===  =============  ============

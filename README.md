@@ -45,7 +45,7 @@ records and this file. `runs/runs.rst` lists every run.
 | 1.0 | `fa12ca8` | signoff-6, release-1 (rebuilt in signoff-7 and signoff-9) | the engine; 0x030 reads 0 |
 | 1.1 | `88dfec2` | signoff-7, release-2 (rebuilt in signoff-9) | 1.0 with the `ID` register (0x030 reads 0x5254_0101), 60 cells added by ECO on the 1.0 database, release bits set in metal |
 | 1.1c | `3a529d2` | signoff-10, release-3 | the function of 1.1 on a 2304.48 x 1440.18 um die: reset ties shared by up to eight pins, `&nf` mapping, rows in front of every SRAM pin, clock delay chains of `sg13g2_buf_2`, the 1.1 ECO on its routed database |
-| 1.1-133 | `03c60ea` | speed-4, signoff-11, release-4 (rebuilt in signoff-12) | the function of 1.1 with `clk` at 7.5 ns on a 2316.48 x 1447.74 um die: two-cycle reads of the line store (`eco/speed/speed.patch`), 1.1c's mapping with the late cones mapped for delay, SRAM capture flops at the pins, the 1.1 ECO on its routed database |
+| 1.1-133 | `03c60ea` | speed-4, signoff-11, release-4 (rebuilt in signoff-12, release run again in release-5) | the function of 1.1 with `clk` at 7.5 ns on a 2316.48 x 1447.74 um die: two-cycle reads of the line store (`eco/speed/speed.patch`), 1.1c's mapping with the late cones mapped for delay, SRAM capture flops at the pins, the 1.1 ECO on its routed database |
 
 Releases 1.0 and 1.1 stay buildable: their RTL, bench and flow scripts
 build the same databases, which the ECO accepts only when the 1.0 placement
@@ -85,7 +85,7 @@ and the ECO bounds of 1.1 (specification, "Speed grade targets").
 | DRC, LVS | clean | 0 DRC markers, LVS clean (SRAMs as black boxes) | clean |
 | Coverage, mutants | 90%, 85% and 70% | 100%, 99.6%, 100%, 95% | 100%, 99.6%, 93.3%, 95% |
 | Project checks | pass | 6 of 6 pass (port registers, scan shift, four-state reset, clock insertion, slice map, utilization) | 6 of 6 |
-| Sign-off command | `SIGNOFF PASS` | `SIGNOFF PASS` in signoff-11 (rows recorded), release-4 and signoff-12; speed-4 passed 30 of 31, all but `record` | `SIGNOFF PASS` |
+| Sign-off command | `SIGNOFF PASS` | `SIGNOFF PASS` in signoff-11 (rows recorded), release-4, signoff-12 and release-5; speed-4 passed 30 of 31, all but `record` | `SIGNOFF PASS` |
 
 ## Targets of the compact derivative (1.1c)
 
@@ -298,7 +298,8 @@ Closed for the speed grade (1.1-133), at commit `cb25320` unless named:
   clone of `185ab77`) gave `SIGNOFF PASS` on 1.0, 1.1, 1.1c and 1.1-133,
   with the three placement digests matching (the speed grade's for the
   first time in a clean build), all 24 project checks and the four view
-  checks passing, and exit 0 after 129 minutes.
+  checks passing, and exit 0 after 129 minutes. The release run on its
+  database (release-5) passed as well.
 
 Open for the speed grade:
 

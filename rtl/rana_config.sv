@@ -50,6 +50,7 @@ module rana_config (
   logic [13:0]  hold_threshold;
   logic [31:0]  hold_inv;
   logic [111:0] hold_weight;
+  logic         axi_alive;
   logic         core_alive;
   logic         status_req;
   logic         status_ack;
@@ -88,6 +89,7 @@ module rana_config (
     .hold_threshold    (hold_threshold),
     .hold_inv          (hold_inv),
     .hold_weight       (hold_weight),
+    .axi_alive         (axi_alive),
     .core_alive        (core_alive),
     .status_req        (status_req),
     .status_ack        (status_ack),
@@ -110,6 +112,7 @@ module rana_config (
     .hold_threshold    (hold_threshold),
     .hold_inv          (hold_inv),
     .hold_weight       (hold_weight),
+    .axi_alive         (axi_alive),
     .core_alive        (core_alive),
     .status_req        (status_req),
     .status_ack        (status_ack),

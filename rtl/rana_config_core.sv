@@ -15,6 +15,7 @@ module rana_config_core (
   input  logic [31:0]  hold_inv,
   input  logic [111:0] hold_weight,
 
+  input  logic         axi_alive,
   output logic         core_alive,
 
   output logic         status_req,
@@ -118,6 +119,37 @@ module rana_config_core (
     end
   end
 
+  // AXI RESET VIEW
+  // The restart commit of an AXI reset reaches the core only after the reset
+  // ends, so the fall of the AXI-alive bit stops frame starts by itself. The
+  // hold lasts until a restart commit has been copied, and a pending
+  // first-frame request stays pending through it.
+  logic axi_alive_sync;
+  logic axi_alive_prev;
+  logic axi_fell;
+  logic axi_wait;
+  logic enable_now;
+
+  rana_sync u_axi_alive_sync (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .d     (axi_alive),
+    .q     (axi_alive_sync)
+  );
+
+  assign axi_fell   = axi_alive_prev & ~axi_alive_sync;
+  assign enable_now = shadow_enable & ~axi_wait;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      axi_alive_prev <= 1'b0;
+      axi_wait       <= 1'b0;
+    end else begin
+      axi_alive_prev <= axi_alive_sync;
+      axi_wait       <= axi_fell | (axi_wait & ~(copy & hold_restart));
+    end
+  end
+
   // PENDING FIRST FRAME
   // The request of the latest copy joins the pending flag one cycle later, so
   // an apply in that cycle takes it directly.
@@ -132,7 +164,7 @@ module rana_config_core (
       pending_first <= 1'b0;
     end else begin
       shadow_new    <= copy | (shadow_new & ~apply);
-      pending_first <= pending_now & ~(apply & shadow_enable);
+      pending_first <= pending_now & ~(apply & enable_now);
     end
   end
 
@@ -157,8 +189,8 @@ module rana_config_core (
       set_inv        <= INV_RESET;
       applied_weight <= WEIGHT_RESET;
     end else begin
-      set_enable     <= shadow_enable;
-      set_first      <= pending_now & shadow_enable;
+      set_enable     <= enable_now;
+      set_first      <= pending_now & enable_now;
       set_width      <= shadow_width;
       set_height     <= shadow_height;
       set_threshold  <= shadow_threshold;

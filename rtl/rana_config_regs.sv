@@ -33,6 +33,7 @@ module rana_config_regs (
   output logic [31:0]  hold_inv,
   output logic [111:0] hold_weight,
 
+  output logic         axi_alive,
   input  logic         core_alive,
 
   input  logic         status_req,
@@ -211,6 +212,15 @@ module rana_config_regs (
           weight[7*entry +: 7] <= w_data[8*(entry % 4) +: 7];
         end
       end
+    end
+  end
+
+  // ALIVE FLAG
+  always_ff @(posedge aclk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      axi_alive <= 1'b0;
+    end else begin
+      axi_alive <= 1'b1;
     end
   end
 

@@ -77,6 +77,7 @@
       "+test=reset_axi +seed=5",
       "+test=reset_both +seed=6",
       "+test=reset_commit +seed=7",
+      "+test=reset_axi_frames +seed=8",
       "+test=case +case=noise"
     ]
   },

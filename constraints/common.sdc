@@ -84,8 +84,8 @@ set_max_delay $core_bound -ignore_clock_latency -from [get_ports {rst_n aresetn}
 set_false_path -hold -from [get_ports {rst_n aresetn}]
 
 # CLOCK DOMAIN CROSSINGS
-# Only the commit and status handshakes, the core-alive bit and the held
-# settings word cross between clk and aclk. The handshake bits end in rana_sync
+# Only the commit and status handshakes, the core-alive and AXI-alive bits
+# and the held settings word cross between clk and aclk. The handshake bits end in rana_sync
 # stages and the settings word is stable while sampled, so each crossing is
 # bounded to one core period and its hold check is left to that scheme.
 set_max_delay $core_bound -ignore_clock_latency -from [get_clocks aclk] -to [get_clocks clk]

@@ -58,8 +58,8 @@ reason = "four-phase request and acknowledge of the commit and status handshakes
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg.u_core.core_alive_reg"]
-reason = "core-alive level into the AXI domain through a two-stage rana_sync"
+from = ["u_cfg.u_core.core_alive_reg", "u_cfg.u_regs.axi_alive_reg"]
+reason = "core-alive and AXI-alive levels, each into a two-stage rana_sync in the other domain"
 
 [[crossing]]
 scheme = "qualified"

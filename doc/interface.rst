@@ -27,7 +27,8 @@ Port               Dir  Width  Clock   Description
 ``wb_data``        out  24     clk     two filtered pixels, pixel 0 in 11:0
 ``rgb_valid``      out  1      clk     RGB pair valid
 ``rgb_ready``      in   1      clk     RGB pair accepted
-``rgb_data``       out  72     clk     ``{pixel 1 {R, G, B}, pixel 0 {R, G, B}}``
+``rgb_data``       out  72     clk     R in 35:24, G in 23:12 and B in 11:0
+                                       of each pixel, pixel 0 in 35:0
 ``aclk``           in   1              AXI4-Lite clock, 60 MHz, asynchronous
 ``aresetn``        in   1              AXI reset, active low, asynchronous
 ``axi_awvalid``    in   1      aclk    write address valid
@@ -99,15 +100,25 @@ Address  Name           Type  Fields                                       Reset
 
 - ID reads 0x5254_0101 in release 1.1 and 0 in release 1.0, ignores writes
   and has no reset. A write to it completes with OKAY like any other.
+- COMMIT reads 0. Bits outside the fields read 0 and ignore writes.
 - FRAME_SIZE fields are clamped to 1..120 and 1..68 when written.
+- WEIGHTn fields read back as written, and the blend takes a value above 64
+  as 64.
 - CTRL bit 1 reads 1 while the request waits for its commit, and clears when
-  the commit completes. CTRL bit 0 reads 0 while the sticky core-reset bit is
-  set, and a commit then carries enable 0.
+  the commit completes. A request written while a commit is in flight waits
+  for the next commit. CTRL bit 0 reads 0 while the sticky core-reset bit is
+  set, and a commit then carries enable 0. A write of bit 0 in that time is
+  stored and reads back once the sticky bit is cleared.
 - STATUS bit 0 is cleared by writing 1 to it. Bits 1 to 31 are read only.
-  Bits 2 and 31:16 come from the core through the status handshake and can
-  lag by a few ``aclk`` cycles.
+  Bits 2 and 31:16 come from the core through the status handshake and lag
+  the core by at most 16 ``aclk`` cycles. Bit 2 reads 0 while the applied
+  enable is 1, also while a started frame waits for the DMA. Bits 31:16 count
+  the frames drained since the last core reset, modulo 65,536. After an AXI
+  reset alone bits 2 and 31:16 read 0 until the core's values arrive, within
+  the same lag.
 - A write to COMMIT while a commit is in progress is held and started when
-  the first completes. At most one commit waits.
+  the first completes. It carries the registers as they are when it starts.
+  At most one commit waits.
 - FRAME_SIZE fields are clamped only when their byte strobe is set, and the
   clamp reads bits 6:0 and 22:16 alone, so a field of 0 becomes 1. A write
   to COMMIT starts a commit whatever its strobes. Clearing the sticky bit
@@ -148,28 +159,30 @@ accepted one edge later returns the new one.
 Order of requests
 -----------------
 
-=================================================  =============================================
-Case                                               Outcome
-=================================================  =============================================
-AW before W, W before AW, both together            each is accepted when it arrives; the write
-                                                   takes effect and B is sent once both are in
-a second AW or W before B is accepted              not accepted until B has been accepted
-AR at or before the later of a write's AW and W    the read returns the value before the write
-AR one edge or more after that                     the read returns the written value
-AR while R is waiting for ``axi_rready``           not accepted until R has been accepted
-commit during a frame                              the set applies when the next frame starts
-two commits before a frame start                   the later set applies, a first-frame request
-                                                   of either stays pending
-core reset alone                                   streams close at once, see below; sticky bit
-                                                   set, enable cleared and committed
-AXI reset alone                                    a transfer in progress ends without response,
-                                                   see below; defaults committed; the core
-                                                   finishes the frame with its old set, then
-                                                   stays idle
-back-pressure on ``wb_`` or ``rgb_``               the blend stops, then both inputs stop;
-                                                   nothing is lost or reordered
-both input streams valid across frame ends         the next frame waits for the drain
-=================================================  =============================================
+=====================================================================  =============================================
+Case                                                                   Outcome
+=====================================================================  =============================================
+AW before W, W before AW, both together                                each is accepted when it arrives; the write
+                                                                       takes effect and B is sent once both are in
+a second AW or W before B is accepted                                  not accepted until B has been accepted
+AR at or before the later of a write's AW and W                        the read returns the value before the write
+AR one edge or more after that                                         the read returns the written value
+AR while R is waiting for ``axi_rready``                               not accepted until R has been accepted
+commit during a frame                                                  the set applies when the next frame starts
+two commits before a frame start                                       the later set applies, a first-frame request
+                                                                       of either stays pending
+core reset alone                                                       streams close at once, see below; sticky bit
+                                                                       set, enable cleared and committed
+core reset seen in the cycle of a write to STATUS bit 0 or CTRL bit 0  the reset wins, the sticky bit is set and
+                                                                       enable cleared
+AXI reset alone                                                        a transfer in progress ends without response,
+                                                                       see below; defaults committed; the core
+                                                                       finishes the frame with its old set, then
+                                                                       stays idle
+back-pressure on ``wb_`` or ``rgb_``                                   the blend stops, then both inputs stop;
+                                                                       nothing is lost or reordered
+both input streams valid across frame ends                             the next frame waits for the drain
+=====================================================================  =============================================
 
 Reset release
 -------------

@@ -68,11 +68,15 @@ First review
      - high
      - A core reset clears enable, sets a sticky status bit and recommits.
        The engine restarts only when enabled again with the DMA at a frame
-       start. An AXI reset commits the defaults. The holding register has no
-       reset.
+       start. An AXI reset commits the defaults, and the core applies enable
+       as 0 from the fall of the AXI-alive bit until that commit. The holding
+       register has no reset.
      - Bench runs ``test=reset_core``, ``test=reset_axi``, ``test=reset_both``
        and ``test=reset_commit`` (each domain alone in mid-tile, at its
-       minimum length, together, and in each cycle of a commit)
+       minimum length, together, and in each cycle of a commit), and
+       ``test=reset_axi_frames`` (no frame starts after the one in progress,
+       for an AXI reset of 8,000 cycles while the DMA offers frames and for
+       the minimum length at each cycle before a drain)
    * - 6
      - At N = 6 the final vector of tile ``t-1`` was ready only a few cycles
        before tile ``t``'s first pass results. Spending 12 of the margin

@@ -92,7 +92,8 @@ vector from its own search, and the search of this tile records this block's
 SAD at that vector (``SAD_L``, ``SAD_U``). With the winner's SAD ``S`` and
 the threshold ``T``:
 
-- a neighbor qualifies when it exists and its SAD is at most ``S + T``
+- a neighbor qualifies when it exists and its ``SAD_L`` (or ``SAD_U``) is
+  at most ``S + T``
 - if both qualify, the left one is taken when ``SAD_L <= SAD_U``, else the
   upper one
 - if one qualifies, it is taken
@@ -274,7 +275,16 @@ release, the other domain's two-stage view of it and one handshake phase.
   first-frame flag set.
 - An AXI reset alone returns the register file to its defaults (enable clear)
   and commits them. The core finishes the frame in progress with its old
-  settings and then stays idle.
+  settings and then stays idle. It sees the reset through the AXI-alive bit
+  and a two-stage ``rana_sync``, and from the fourth ``clk`` edge after
+  ``aresetn`` falls it applies enable and the first-frame request as 0 until
+  the restart commit has been copied. A pending first-frame request stays
+  pending. The set of a frame is applied three ``clk`` edges after the frame
+  before it drains (its last write-back beat and last RGB pair accepted), so
+  a frame starts after ``aresetn`` falls only when the frame before it
+  drained before the fall, or at the first ``clk`` edge after it when the
+  synchronizer's first stage misses that edge. Such a frame runs with the
+  old settings, and no frame follows it until software commits enable again.
 - While a domain is in reset no port of that domain accepts or offers a
   transfer.
 
@@ -283,7 +293,10 @@ core-reset fall or an AXI reset starts it, it goes ahead of any software
 commit, and it carries enable 0 and no first-frame request. It waits until the
 AXI side sees the core alive again. Until a restart commit has arrived, the
 core takes enable and the first-frame request as 0 from any commit, so a
-software commit in flight across a core reset can never start the engine. The
+software commit in flight across a core reset can never start the engine.
+The AXI-alive bit rises at the first ``aclk`` edge after the AXI reset is
+released and the restart commit leaves at the third, so the core always sees
+the AXI side alive before that commit arrives. The
 sticky bit is set only when the AXI side had seen the core alive before the
 fall, so both resets together leave it clear.
 
@@ -564,6 +577,14 @@ about 0.32 ns a level. The reserve covers the 5% late derate on the 2.4 ns
 path (0.12 ns) and detours around the macros. Skew stays within 0.6 ns over
 all flops and SRAM clock pins, with no planned offset for the SRAMs.
 
+Both limits are checked with the 5% derates on, at the slow corner, on the
+routed database with extracted parasitics (``make clock_check``). The
+insertion is the latest late-derated arrival at any flop or SRAM clock pin.
+The skew is the largest figure over all pairs of those pins of the
+late-derated arrival at one less the early-derated arrival at the other,
+less the common path pessimism, which is the late less the early arrival at
+the last pin that the two clock paths share.
+
 SRAM read
 ~~~~~~~~~
 
@@ -648,7 +669,7 @@ the steps without overlap. With ``clk`` at 8.333 ns and ``aclk`` at
 AXI reset (``aresetn``)                            Periods          ns
 =================================================  ===============  ======
 release through ``rana_sync`` in the aclk domain   3 aclk           50.0
-core view of ``commit_req`` falling                3 clk            25.0
+core view of ``commit_req`` and AXI-alive falling  3 clk            25.0
 ``commit_ack`` falls and the AXI side sees it      1 clk + 3 aclk   58.3
 total                                              6 aclk + 4 clk   133.3
 =================================================  ===============  ======

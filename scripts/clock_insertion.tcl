@@ -56,23 +56,6 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 
-# The limits hold for the corner's own delays, so the SDC's OCV derates are
-# taken off again.
-set_timing_derate -early 1.0
-set_timing_derate -late  1.0
-
-# AXI CLOCK
-set axi_sinks [all_registers -clock aclk -edge_triggered -clock_pins]
-set axi_arrivals {}
-foreach pin $axi_sinks {
-  lappend axi_arrivals [get_property $pin arrival_max_rise]
-}
-set axi_arrivals [lsort -real $axi_arrivals]
-set axi_total 0.0
-foreach arrival $axi_arrivals {
-  set axi_total [expr {$axi_total + $arrival}]
-}
-
 # SINKS
 set sinks [all_registers -clock clk -edge_triggered -clock_pins]
 set sram_count 0
@@ -90,40 +73,227 @@ foreach pin $sinks {
 set flop_count [expr {[llength $sinks] - $sram_count}]
 
 # INSERTION AND SKEW
+# The SDC's OCV derates stay on. Insertion is the late arrival, and the skew
+# of a pair of sinks is the late arrival at one less the early arrival at the
+# other, less the derate difference on the clock path that they share.
 set arrivals {}
 set missing {}
 foreach pin $sinks {
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq "" || $arrival > 1e10 || $arrival < -1e10} {
+  set late  [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {$late eq "" || $early eq "" || abs($late) > 1e10 || abs($early) > 1e10} {
     lappend missing [get_full_name $pin]
   } else {
-    lappend arrivals [list $arrival [get_full_name $pin]]
+    lappend arrivals [list $late $early [get_full_name $pin] $pin]
   }
 }
 set arrivals [lsort -real -index 0 $arrivals]
-lassign [lindex $arrivals 0] earliest first_pin
-lassign [lindex $arrivals end] latest last_pin
+lassign [lindex $arrivals end] latest - last_pin
 set total 0.0
 foreach entry $arrivals {
   set total [expr {$total + [lindex $entry 0]}]
 }
-set skew [expr {$latest - $earliest}]
+set late_min  [lindex $arrivals 0 0]
+set late_mean [expr {$total / [llength $arrivals]}]
+set early_min [lindex [lsort -real -index 1 $arrivals] 0 1]
 
-puts "corner      $corner"
-puts [format "sinks       %d flops, %d SRAM clock pins" $flop_count $sram_count]
-puts [format "insertion   min %.3f  mean %.3f  max %.3f ns" $earliest [expr {$total / [llength $arrivals]}] $latest]
-puts [format "aclk        %d flops, min %.3f  mean %.3f  max %.3f ns" [llength $axi_arrivals] \
-  [lindex $axi_arrivals 0] [expr {$axi_total / [llength $axi_arrivals]}] [lindex $axi_arrivals end]]
-puts [format "skew        %.3f ns" $skew]
-puts "earliest    $first_pin"
-puts "latest      $last_pin"
+# CLOCK TREE
+# Each sink is followed up its clock net through buffers, inverters and clock
+# gates to the clock port. A node is a driver pin, and the credit of a node is
+# its late less its early arrival, the smaller of rise and fall.
+set tree_faults {}
+set parent [dict create]
+set credit [dict create]
+set node_pins [dict create]
+
+proc clock_input {inst} {
+  set cell [get_property $inst ref_name]
+  if {[string match "sg13g2_slgcp_*" $cell]} {
+    set wanted CLK
+  } elseif {[string match "sg13g2_buf_*" $cell] || [string match "sg13g2_inv_*" $cell] || [string match "sg13g2_dlygate*" $cell]} {
+    set wanted A
+  } else {
+    return ""
+  }
+  foreach pin [get_pins -of_objects $inst] {
+    if {[get_property $pin lib_pin_name] eq $wanted} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+proc node_credit {pin} {
+  set rise [expr {[get_property $pin arrival_max_rise] - [get_property $pin arrival_min_rise]}]
+  set fall [expr {[get_property $pin arrival_max_fall] - [get_property $pin arrival_min_fall]}]
+  return [expr {min($rise, $fall)}]
+}
+
+# driver_node LOAD_PIN: the node that drives the net of a load pin, or "" at a fault
+proc driver_node {load} {
+  global tree_faults node_pins
+  set net [get_nets -of_objects $load]
+  if {[llength [get_ports -quiet -of_objects $net]]} {
+    return "port"
+  }
+  set drivers {}
+  foreach pin [get_pins -of_objects $net] {
+    if {[get_property $pin direction] eq "output"} {
+      lappend drivers $pin
+    }
+  }
+  if {[llength $drivers] != 1} {
+    lappend tree_faults "[llength $drivers] drivers on the clock net of [get_full_name $load]"
+    return ""
+  }
+  set driver [lindex $drivers 0]
+  set name [get_full_name $driver]
+  dict set node_pins $name $driver
+  return $name
+}
+
+dict set credit port 0.0
+set leaf_parent [dict create]
 foreach entry $arrivals {
-  if {[dict exists $srams [file dirname [lindex $entry 1]]]} {
-    puts [format "sram        %.3f %s" {*}$entry]
+  lassign $entry - - pin_name pin
+  set node [driver_node $pin]
+  if {$node eq ""} {
+    continue
+  }
+  dict set leaf_parent $pin_name $node
+  while {$node ne "port" && ![dict exists $parent $node]} {
+    set inst [[dict get $node_pins $node] instance]
+    set input [clock_input $inst]
+    if {$input eq ""} {
+      lappend tree_faults "clock path through [get_property $inst ref_name] at [get_full_name $inst]"
+      dict set parent $node port
+      break
+    }
+    dict set credit $node [node_credit [dict get $node_pins $node]]
+    set up [driver_node $input]
+    if {$up eq ""} {
+      dict set parent $node port
+      break
+    }
+    dict set parent $node $up
+    set node $up
   }
 }
 
-# Arrival histogram in 100 ps bins
+# Depth of each node, so that subtrees are folded from the sinks upward
+set depth [dict create port 0]
+proc node_depth {node} {
+  global depth parent
+  if {![dict exists $depth $node]} {
+    dict set depth $node [expr {[node_depth [dict get $parent $node]] + 1}]
+  }
+  return [dict get $depth $node]
+}
+foreach node [dict keys $parent] {
+  node_depth $node
+}
+
+# SKEW OVER PAIRS
+# Every child of a node (a sink or a subtree) carries its latest late and
+# earliest early arrival. The worst pair that parts at a node takes the latest
+# of one child against the earliest of another.
+set children [dict create]
+foreach entry $arrivals {
+  lassign $entry late early pin_name
+  if {[dict exists $leaf_parent $pin_name]} {
+    dict lappend children [dict get $leaf_parent $pin_name] [list $late $early $pin_name $pin_name]
+  }
+}
+set order {}
+dict for {node level} $depth {
+  lappend order [list $level $node]
+}
+set skew -1e9
+set skew_pair {}
+set skew_credit 0.0
+foreach item [lsort -integer -decreasing -index 0 $order] {
+  set node [lindex $item 1]
+  if {![dict exists $children $node]} {
+    continue
+  }
+  set kids [dict get $children $node]
+  set by_late  [lsort -real -decreasing -index 0 $kids]
+  set by_early [lsort -real -index 1 $kids]
+  if {[llength $kids] >= 2} {
+    set high [lindex $by_late 0]
+    set low  [lindex $by_early 0]
+    if {$high eq $low} {
+      set first  [expr {[lindex $high 0] - [lindex $by_early 1 1]}]
+      set second [expr {[lindex $by_late 1 0] - [lindex $low 1]}]
+      if {$first >= $second} {
+        set low [lindex $by_early 1]
+      } else {
+        set high [lindex $by_late 1]
+      }
+    }
+    set node_skew [expr {[lindex $high 0] - [lindex $low 1] - [dict get $credit $node]}]
+    if {$node_skew > $skew} {
+      set skew $node_skew
+      set skew_pair [list [lindex $high 2] [lindex $low 3]]
+      set skew_credit [dict get $credit $node]
+    }
+  }
+  if {$node ne "port"} {
+    set high [lindex $by_late 0]
+    set low  [lindex $by_early 0]
+    dict lappend children [dict get $parent $node] [list [lindex $high 0] [lindex $low 1] [lindex $high 2] [lindex $low 3]]
+  }
+}
+
+# NOMINAL ARRIVALS
+# The chip balances against the mean arrival without derates.
+set_timing_derate -early 1.0
+set_timing_derate -late  1.0
+set nominal {}
+foreach entry $arrivals {
+  lappend nominal [get_property [lindex $entry 3] arrival_max_rise]
+}
+set nominal [lsort -real $nominal]
+set nominal_total 0.0
+foreach arrival $nominal {
+  set nominal_total [expr {$nominal_total + $arrival}]
+}
+
+# AXI CLOCK
+set axi_sinks [all_registers -clock aclk -edge_triggered -clock_pins]
+set axi_arrivals {}
+foreach pin $axi_sinks {
+  lappend axi_arrivals [get_property $pin arrival_max_rise]
+}
+set axi_arrivals [lsort -real $axi_arrivals]
+set axi_total 0.0
+foreach arrival $axi_arrivals {
+  set axi_total [expr {$axi_total + $arrival}]
+}
+
+# REPORT
+puts "corner      $corner"
+puts [format "sinks       %d flops, %d SRAM clock pins" $flop_count $sram_count]
+puts [format "nominal     min %.3f  mean %.3f  max %.3f ns" [lindex $nominal 0] \
+  [expr {$nominal_total / [llength $nominal]}] [lindex $nominal end]]
+puts [format "late        min %.3f  mean %.3f  max %.3f ns (insertion)" $late_min $late_mean $latest]
+puts [format "early       min %.3f ns" $early_min]
+puts [format "skew        %.3f ns, common path credit %.3f ns" $skew $skew_credit]
+puts "skew pair   late [lindex $skew_pair 0]"
+puts "            early [lindex $skew_pair 1]"
+puts "latest      $last_pin"
+puts [format "aclk        %d flops, nominal min %.3f  mean %.3f  max %.3f ns" [llength $axi_arrivals] \
+  [lindex $axi_arrivals 0] [expr {$axi_total / [llength $axi_arrivals]}] [lindex $axi_arrivals end]]
+foreach entry $arrivals {
+  if {[dict exists $srams [file dirname [lindex $entry 2]]]} {
+    puts [format "sram        late %.3f  early %.3f %s" {*}[lrange $entry 0 2]]
+  }
+}
+foreach fault [lrange $tree_faults 0 9] {
+  puts "tree        $fault"
+}
+
+# Late arrival histogram in 100 ps bins
 set bins {}
 foreach entry $arrivals {
   dict incr bins [expr {int(floor([lindex $entry 0] * 10))}]
@@ -174,11 +344,17 @@ if {$sram_count == 0 || $flop_count == 0} {
 if {[llength $missing]} {
   lappend faults "[llength $missing] sinks without a clock arrival, first [lindex $missing 0]"
 }
+if {[llength $tree_faults]} {
+  lappend faults "[llength $tree_faults] faults in the clock tree walk, first [lindex $tree_faults 0]"
+}
+if {[llength $skew_pair] != 2} {
+  lappend faults "no pair of sinks found for the skew"
+}
 if {$latest > $insertion_limit} {
   lappend faults [format "insertion %.3f ns above %.3f ns at %s" $latest $insertion_limit $last_pin]
 }
 if {$skew > $skew_limit} {
-  lappend faults [format "skew %.3f ns above %.3f ns" $skew $skew_limit]
+  lappend faults [format "skew %.3f ns above %.3f ns between %s and %s" $skew $skew_limit {*}$skew_pair]
 }
 if {[llength $faults]} {
   puts "FAIL clock_insertion: [join $faults {; }]"

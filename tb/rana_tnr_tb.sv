@@ -335,6 +335,41 @@ module rana_tnr_tb;
     $display("case %s: %0d frames, %0d current beats, %0d reference beats", name, frame_count, cur_total, ref_total);
   endtask
 
+  // Frames are processed one at a time, so a copy of the last frame with the
+  // same settings and beats expects the same output as the frame it copies.
+  task automatic extend_case(input int frames);
+    int last;
+    int cur_length;
+    int ref_length;
+    last = frame_count - 1;
+    cur_length = cur_base[last + 1] - cur_base[last];
+    ref_length = ref_base[last + 1] - ref_base[last];
+    if (frames > MAX_FRAMES || cur_total + (frames - frame_count) * cur_length >= MAX_WORDS ||
+        ref_total + (frames - frame_count) * ref_length >= MAX_WORDS) begin
+      fail($sformatf("case %s cannot be repeated to %0d frames in the bench buffers", case_name, frames));
+      finish_bench();
+    end
+
+    for (int f = frame_count; f < frames; f++) begin
+      for (int k = 0; k < 8; k++) frame_set[f][k] = frame_set[last][k];
+      frame_width[f] = frame_width[last];
+      frame_height[f] = frame_height[last];
+      cur_base[f + 1] = cur_base[f] + cur_length;
+      ref_base[f + 1] = ref_base[f] + ref_length;
+      for (int n = 0; n < cur_length; n++) begin
+        cur_mem[cur_base[f] + n] = cur_mem[cur_base[last] + n];
+        wb_mem[cur_base[f] + n] = wb_mem[cur_base[last] + n];
+        rgb_mem[cur_base[f] + n] = rgb_mem[cur_base[last] + n];
+      end
+      for (int n = 0; n < ref_length; n++) ref_mem[ref_base[f] + n] = ref_mem[ref_base[last] + n];
+    end
+    frame_count = frames;
+    cur_total = cur_base[frames];
+    ref_total = ref_base[frames];
+    $display("case %s: last frame repeated to %0d frames, %0d current beats, %0d reference beats",
+             case_name, frames, cur_total, ref_total);
+  endtask
+
   // DMA
   localparam int DMA_START = 1;
   localparam int DMA_STOP  = 2;
@@ -1694,6 +1729,181 @@ module rana_tnr_tb;
     end
   endtask
 
+  // The DMA offers one-tile frames back to back and software commits a
+  // single set with enable, so the engine runs frame after frame on its own
+  // until an AXI reset stops it.
+  localparam int LONG_RESET_CYCLES  = 8000;
+  localparam int DRAIN_SWEEP_BEFORE = 40;
+  localparam int DRAIN_SWEEP_AFTER  = 8;
+
+  task automatic check_frames_whole(input string when);
+    int last;
+    last = NONE;
+    for (int f = 0; f < frame_count; f++) if (frame_ref_first[f] != NONE) last = f;
+    if (last == NONE) begin
+      fail($sformatf("%s: no frame started", when));
+      return;
+    end
+    if (cur_next != cur_base[last + 1] || ref_next != ref_base[last + 1] ||
+        wb_next != cur_base[last + 1] || rgb_next != cur_base[last + 1])
+      fail($sformatf("%s: frame %0d is not whole: current %0d/%0d, reference %0d/%0d, write-back %0d/%0d, RGB %0d/%0d",
+                     when, last, cur_next, cur_base[last + 1], ref_next, ref_base[last + 1],
+                     wb_next, cur_base[last + 1], rgb_next, cur_base[last + 1]));
+  endtask
+
+  task automatic axi_reset_long();
+    logic [31:0] status;
+    logic [15:0] frames_before;
+    int          fall_cyc;
+    int          drain;
+    load_case("onetile");
+    extend_case(MAX_FRAMES);
+    set_pattern(100, 0, 1, 100, 0, 100, 0, 1);
+
+    // long reset in frame 1
+    axi_align();
+    reg_read(ADDR_STATUS, status);
+    frames_before = status[31:16];
+    start_pass("long AXI reset in frame 1", 1'b0);
+    wait_frame_start(1);
+    arm({pass_label, ", reference beat 100 of frame 1"}, frame_budget(1));
+    while (ref_next < ref_base[1] + 100) @(posedge clk);
+    #(pick(TEST_RANDOM, 0, 8000) * 0.001);
+    step_off_grid();
+    fall_cyc = cyc;
+    close_after_frame = 1;
+    arm({pass_label, ", end of the AXI reset"}, LONG_RESET_CYCLES + 2000);
+    pulse_reset(1'b0, 1'b1, LONG_RESET_CYCLES * clk_ns);
+    if (frame_wb_last[1] == NONE || frame_rgb_last[1] == NONE)
+      fail("frame 1 did not drain during the AXI reset");
+    drain = frame_drain(1);
+
+    // closed after the reset, through the defaults and an uncommitted enable
+    arm({pass_label, ", engine closed after the AXI reset"}, 2000);
+    repeat (400) @(posedge clk);
+    axi_align();
+    check_defaults("after the long AXI reset", 1'b0, 1'b0);
+    wait_status(32'hFFFF_0007, {frames_before + 16'd2, 16'h0004}, "the engine idle after two frames", status);
+    program_frame(0, frame_set[0][0]);
+    arm({pass_label, ", engine closed with enable not committed"}, 2000);
+    repeat (400) @(posedge clk);
+    check_frames_whole("after the long AXI reset");
+    $display("pass %s: frame 1 drained %0d cycles after aresetn fell, %0d current and %0d reference beats of later frames accepted in the %0d cycles after the fall",
+             pass_label, drain - fall_cyc, cur_next - cur_base[2], ref_next - ref_base[2], cyc - fall_cyc);
+    dma_command(DMA_STOP);
+    close_after_frame = NONE;
+    closed_in = 1'b0;
+
+    // restart at a frame start
+    load_case("onetile");
+    run_pass("onetile after the long AXI reset", 1'b0);
+  endtask
+
+  // A reset of minimum length falls in each core cycle of a window around
+  // the drain of frame 1. Only frame 2 may start after the fall, and only
+  // when frame 1 drained before it. A drain at the first clk edge after the
+  // fall is let through too, because a synchronizer stage that misses that
+  // edge starts the frame on silicon, though never in this simulation.
+  task automatic axi_reset_drain_sweep();
+    int    length;
+    int    start_delay;
+    int    period;
+    int    target;
+    int    fall_cyc;
+    int    drain;
+    int    latest_start;
+    int    earliest_closed;
+    int    starts;
+    int    points_open;
+    int    points_closed;
+    int    points_late;
+    string line;
+    load_case("onetile");
+    set_pattern(100, 0, 1, 100, 0, 100, 0, 1);
+    run_pass("onetile, calibration", 1'b0);
+    length = frame_drain(1) - frame_ref_first[1];
+    start_delay = frame_ref_first[2] - frame_drain(1);
+    period = frame_ref_first[2] - frame_ref_first[1];
+    $display("calibration: frame 1 drains %0d cycles after its first reference beat, frame 2 starts %0d cycles after that",
+             length, start_delay);
+    extend_case(6);
+
+    latest_start = NONE;
+    earliest_closed = NONE;
+    points_open = 0;
+    points_closed = 0;
+    points_late = 0;
+    for (int offset = -DRAIN_SWEEP_BEFORE; offset <= DRAIN_SWEEP_AFTER; offset++) begin
+      start_pass($sformatf("AXI reset at drain sweep point %0d", offset), 1'b0);
+      wait_frame_start(1);
+      target = frame_ref_first[1] + length + offset;
+      if (cyc >= target) fail($sformatf("sweep reached cycle %0d after its target %0d", cyc, target));
+      arm({pass_label, ", reset time"}, target - cyc + 100);
+      while (cyc < target) @(posedge clk);
+      #(pick(TEST_RANDOM, 0, 8000) * 0.001);
+      step_off_grid();
+      fall_cyc = cyc;
+      pulse_reset(1'b0, 1'b1, RESET_MIN_NS);
+      arm({pass_label, ", engine after the AXI reset"}, 2 * period + 2000);
+      repeat (2 * period + 300) @(posedge clk);
+
+      // Drain edges count from the fall: edge 1 is the first clk edge after it.
+      starts = 0;
+      line = "";
+      for (int f = 1; f < frame_count; f++) begin
+        if (frame_ref_first[f] == NONE || frame_ref_first[f] <= fall_cyc) continue;
+        starts++;
+        drain = frame_drain(f - 1) - fall_cyc;
+        line = {line, $sformatf(", frame %0d started after frame %0d drained at edge %0d", f, f - 1, drain)};
+        if (drain > 1) begin
+          points_late++;
+          fail($sformatf("frame %0d started %0d cycles after aresetn fell, though frame %0d drained at clk edge %0d after the fall",
+                         f, frame_ref_first[f] - fall_cyc, f - 1, drain));
+        end else if (latest_start == NONE || drain > latest_start) begin
+          latest_start = drain;
+        end
+      end
+      for (int f = 0; f < frame_count; f++) begin
+        if (frame_ref_first[f] != NONE && frame_ref_first[f] <= fall_cyc &&
+            (f + 1 == frame_count || frame_ref_first[f + 1] == NONE || frame_ref_first[f + 1] > fall_cyc)) begin
+          drain = (frame_drain(f) == NONE) ? NONE : frame_drain(f) - fall_cyc;
+          if (starts == 0) begin
+            line = $sformatf(", frame %0d drained at edge %0d, no frame started", f, drain);
+            if (drain != NONE && (earliest_closed == NONE || drain < earliest_closed)) earliest_closed = drain;
+          end
+          if (drain != NONE && drain <= 1) points_open++;
+          else points_closed++;
+        end
+      end
+      $display("drain sweep point %0d%s", offset, line);
+      check_frames_whole(pass_label);
+
+      // recover for the next point
+      axi_align();
+      check_defaults("after the AXI reset", 1'b0, 1'b0);
+      dma_command(DMA_STOP);
+    end
+
+    // the sweep must have crossed the boundary
+    $display("drain sweep: %0d points with the drain at or before edge 1 after the fall, %0d after it, %0d with a frame started too late",
+             points_open, points_closed, points_late);
+    if (latest_start == NONE) fail("no frame started after the fall, so the sweep did not reach the drain");
+    else $display("drain sweep: latest drain at which a frame still started is edge %0d after the fall", latest_start);
+    if (earliest_closed != NONE)
+      $display("drain sweep: earliest drain at which no frame started is edge %0d after the fall", earliest_closed);
+    if (points_closed == 0) fail("every point had its drain by the first edge after the fall");
+
+    // restart at a frame start
+    load_case("onetile");
+    run_pass("onetile after the drain sweep", 1'b0);
+  endtask
+
+  task automatic test_reset_axi_frames();
+    power_on(1'b0);
+    axi_reset_long();
+    axi_reset_drain_sweep();
+  endtask
+
   task automatic axi_collisions();
     logic [31:0] value;
     logic [31:0] old;
@@ -1933,6 +2143,7 @@ module rana_tnr_tb;
     else if (test_name == "reset_axi") test_reset_axi();
     else if (test_name == "reset_both") test_reset_both();
     else if (test_name == "reset_commit") test_reset_commit();
+    else if (test_name == "reset_axi_frames") test_reset_axi_frames();
     else fail($sformatf("unknown test %s", test_name));
     finish_bench();
   end

@@ -1,7 +1,7 @@
 diff -ruN a/rtl/rana_config_regs.sv b/rtl/rana_config_regs.sv
 --- a/rtl/rana_config_regs.sv
 +++ b/rtl/rana_config_regs.sv
-@@ -52,6 +52,7 @@
+@@ -53,6 +53,7 @@
    localparam logic [9:0] ADDR_WEIGHT1    = 10'h009;
    localparam logic [9:0] ADDR_WEIGHT2    = 10'h00A;
    localparam logic [9:0] ADDR_WEIGHT3    = 10'h00B;
@@ -9,7 +9,7 @@ diff -ruN a/rtl/rana_config_regs.sv b/rtl/rana_config_regs.sv
  
    localparam logic [6:0]   WIDTH_RESET     = 7'd120;
    localparam logic [6:0]   HEIGHT_RESET    = 7'd68;
-@@ -61,6 +62,11 @@
+@@ -62,6 +63,11 @@
    localparam logic [31:0]  INV_RESET       = 32'h1010_1010;
    localparam logic [111:0] WEIGHT_RESET    = 112'h80f1c3460b14244070c142030404; // entry i is 4i+4
  
@@ -21,7 +21,7 @@ diff -ruN a/rtl/rana_config_regs.sv b/rtl/rana_config_regs.sv
    // WRITE CHANNELS
    // The readies are flops, and the valid and ready inputs only pick between
    // next states built from registers. The keep attribute stops synthesis from
-@@ -423,6 +429,9 @@
+@@ -433,6 +439,9 @@
            read_word[8*slot +: 7] = weight[7*(4*ar_word[1:0] + slot) +: 7];
          end
        end
@@ -44,7 +44,7 @@ diff -ruN a/tb/rana_tnr_tb.sv b/tb/rana_tnr_tb.sv
  
    localparam logic [31:0] STATUS_STICKY = 32'h0000_0001;
    localparam logic [31:0] STATUS_BUSY   = 32'h0000_0002;
-@@ -1112,6 +1115,7 @@
+@@ -1147,6 +1150,7 @@
        12'h024:         return 32'h201C_1814;
        12'h028:         return 32'h302C_2824;
        12'h02C:         return 32'h403C_3834;
@@ -52,7 +52,7 @@ diff -ruN a/tb/rana_tnr_tb.sv b/tb/rana_tnr_tb.sv
        default:         return 32'h0;
      endcase
    endfunction
-@@ -1123,6 +1127,10 @@
+@@ -1158,6 +1162,10 @@
      endcase
    endfunction
  
@@ -63,7 +63,7 @@ diff -ruN a/tb/rana_tnr_tb.sv b/tb/rana_tnr_tb.sv
    function automatic logic [31:0] write_result(input logic [11:0] addr, input logic [31:0] old,
                                                 input logic [31:0] data, input logic [3:0] strb);
      logic [31:0] merged;
-@@ -1150,7 +1158,7 @@
+@@ -1185,7 +1193,7 @@
    task automatic check_reg(input logic [11:0] addr, input string when);
      logic [31:0] value;
      logic [31:0] expected;
@@ -72,7 +72,7 @@ diff -ruN a/tb/rana_tnr_tb.sv b/tb/rana_tnr_tb.sv
      reg_read(addr, value);
      if (value !== expected)
        fail($sformatf("%s: register %03h reads %08h, expected %08h", when, addr, value, expected));
-@@ -1283,6 +1291,7 @@
+@@ -1318,6 +1326,7 @@
        reg_write(ADDR_STATUS, 32'h1);
      end
      wait_status(STATUS_STICKY | STATUS_BUSY, 32'h0, "the sticky bit cleared and no commit busy", value);
@@ -80,7 +80,7 @@ diff -ruN a/tb/rana_tnr_tb.sv b/tb/rana_tnr_tb.sv
      reg_write(ADDR_CTRL, 32'h0);
    endtask
  
-@@ -1345,6 +1354,22 @@
+@@ -1380,6 +1389,22 @@
      wait_status(STATUS_IDLE, STATUS_IDLE, {when, ", engine idle"}, value);
    endtask
  
@@ -103,7 +103,7 @@ diff -ruN a/tb/rana_tnr_tb.sv b/tb/rana_tnr_tb.sv
    // start the case and stop at a given current beat, with the next frame already committed
    task automatic run_to_beat(input string label, input int frame, input int beat);
      start_pass(label, 1'b0);
-@@ -1545,6 +1570,7 @@
+@@ -1580,6 +1605,7 @@
      // mid-tile in the second frame, longer than the minimum
      run_to_beat("core reset in frame 1", 1, 128 + pick(TEST_RANDOM, 20, 100));
      pulse_reset(1'b1, 1'b0, RESET_MIN_NS + pick(TEST_RANDOM, 0, 200));
@@ -111,7 +111,7 @@ diff -ruN a/tb/rana_tnr_tb.sv b/tb/rana_tnr_tb.sv
      recover_core_reset(1'b1);
      run_pass("small after core reset in frame 1", 1'b0);
  
-@@ -1619,6 +1645,12 @@
+@@ -1654,6 +1680,12 @@
        end
      join
      first_access_after_axi_reset(HOLD_BOTH, threshold_written);
@@ -124,7 +124,7 @@ diff -ruN a/tb/rana_tnr_tb.sv b/tb/rana_tnr_tb.sv
    endtask
  
    task automatic test_reset_both();
-@@ -1652,7 +1684,7 @@
+@@ -1687,7 +1719,7 @@
      set_pattern(90, 2, 20, 50, 3, 50, 3, 100);
      run_to_beat("both resets with outputs stalled", 0, pick(TEST_RANDOM, 130, 400));
      pulse_reset(1'b1, 1'b1, RESET_MIN_NS);
@@ -133,7 +133,7 @@ diff -ruN a/tb/rana_tnr_tb.sv b/tb/rana_tnr_tb.sv
      check_defaults("after both resets with outputs stalled", 1'b0, 1'b1);
      recover_core_reset(1'b0);
      set_pattern(100, 0, 1, 100, 0, 100, 0, 1);
-@@ -1783,6 +1815,8 @@
+@@ -1993,6 +2025,8 @@
      logic [11:0] addr;
      logic [11:0] rw_list [8];
      logic [11:0] unused_list [8];
@@ -142,7 +142,7 @@ diff -ruN a/tb/rana_tnr_tb.sv b/tb/rana_tnr_tb.sv
      logic [31:0] value;
      logic [31:0] data;
      logic [3:0]  strb;
-@@ -1791,7 +1825,9 @@
+@@ -2001,7 +2035,9 @@
      int          start;
  
      rw_list = '{ADDR_CTRL, ADDR_FRAME_SIZE, ADDR_THRESHOLD, ADDR_INV_NOISE, 12'h020, 12'h024, 12'h028, 12'h02C};
@@ -153,7 +153,7 @@ diff -ruN a/tb/rana_tnr_tb.sv b/tb/rana_tnr_tb.sv
      widths = '{0, 1, 2, 119, 120, 121, 127};
      heights = '{0, 1, 67, 68, 69, 127};
      power_on(1'b0);
-@@ -1839,9 +1875,26 @@
+@@ -2049,9 +2085,26 @@
      model_write(ADDR_STATUS, 32'hFFFF_FFFE, 4'hF, 0, 0, 0);
      reg_read(ADDR_STATUS, value);
      if (value !== STATUS_IDLE) fail($sformatf("STATUS reads %08h after a write to its read-only bits", value));
@@ -181,7 +181,7 @@ diff -ruN a/tb/rana_tnr_tb.sv b/tb/rana_tnr_tb.sv
      axi_collisions();
  
      // CTRL bit 1 clears as its commit completes
-@@ -1863,7 +1916,7 @@
+@@ -2073,7 +2126,7 @@
      // sticky bit, set by a core reset alone
      pass_label = "AXI, core reset";
      pulse_reset(1'b1, 1'b0, RESET_MIN_NS);
@@ -190,7 +190,7 @@ diff -ruN a/tb/rana_tnr_tb.sv b/tb/rana_tnr_tb.sv
      wait_status(STATUS_STICKY, STATUS_STICKY, "the sticky core-reset bit", value);
      reg_write(ADDR_CTRL, 32'h1);
      reg_read(ADDR_CTRL, value);
-@@ -1898,11 +1951,16 @@
+@@ -2108,11 +2161,16 @@
      pulse_reset(1'b0, 1'b1, RESET_MIN_NS);
      first_status_after_axi_reset("first STATUS read after an AXI reset");
  

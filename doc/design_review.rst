@@ -501,3 +501,62 @@ from the kit's Liberty. No requirement was eased.
        speed-2).
      - Gating slack in the speed grade's sign-off run, and the class counts
        of runs speed-1 and speed-2
+
+Review of the AXI reset change
+------------------------------
+
+After an AXI reset alone the core kept starting frames with its old
+settings until the restart commit arrived, about 29 ``clk`` cycles after a
+minimum-length reset and for the whole of a long one. The change adds an
+AXI-alive bit that the core synchronizes and a hold from its fall until the
+restart commit is copied. A reader who had no part in it read the
+requirements, the specification's sections on settings, resets and reset
+lengths, the interface's register and order rules and the RTL change, and
+worked cases through it in a scratch bench of the configuration unit with a
+synchronizer model that resolves either way near an edge: over 200,000 AXI
+resets and 120,000 core resets, every phase of the commit and status
+handshakes, both resets overlapping in each order, back-to-back AXI
+resets, and scan mode. No case left the hold set for good, cleared it
+before the AXI side's restart commit, or started a frame outside the
+specification's window. The reset-length derivation and the claim that the
+core sees the AXI side alive before the restart commit arrives held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case on the change as first written
+     - Severity
+     - Fix
+     - Covered by
+   * - 39
+     - The run list named ``test=reset_axi_frames``, which the bench did
+       not yet have, so no run told the change from the old fault.
+     - medium
+     - The test was added: an AXI reset of 8,000 cycles while the DMA
+       offers frames, and a minimum-length reset at each cycle of a window
+       around a drain. It stops the bench with 5,401 errors on the RTL
+       before the change.
+     - Bench run ``test=reset_axi_frames``
+   * - 40
+     - The specification said that a frame's set is applied three ``clk``
+       edges after the frame before it drains. With the last write-back
+       beat later than the last RGB pair it is four (handshake at edge H,
+       ``wb_tile_done`` at H+1, ``tiles_out`` at H+2, ``apply`` at H+3, the
+       set loaded at H+4).
+     - low
+     - Text corrected: three edges after the last RGB pair, four after the
+       last write-back beat. The window it bounds is unchanged.
+     - Specification, "Resets"
+   * - 41
+     - The specification said that enable is held from the fourth ``clk``
+       edge after ``aresetn`` falls. When the synchronizer's first stage
+       resolves to the old value at the first edge, the hold starts at the
+       fifth, and an apply at the fourth edge after a drain by the last RGB
+       pair at the first edge still takes enable 1 (seen in the scratch
+       bench, never at the fifth edge or later).
+     - low
+     - Text corrected to the fourth edge, or the fifth when the first stage
+       misses the first edge.
+     - Specification, "Resets"

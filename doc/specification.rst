@@ -277,14 +277,16 @@ release, the other domain's two-stage view of it and one handshake phase.
   and commits them. The core finishes the frame in progress with its old
   settings and then stays idle. It sees the reset through the AXI-alive bit
   and a two-stage ``rana_sync``, and from the fourth ``clk`` edge after
-  ``aresetn`` falls it applies enable and the first-frame request as 0 until
+  ``aresetn`` falls (the fifth when the synchronizer's first stage misses
+  the first edge) it applies enable and the first-frame request as 0 until
   the restart commit has been copied. A pending first-frame request stays
-  pending. The set of a frame is applied three ``clk`` edges after the frame
-  before it drains (its last write-back beat and last RGB pair accepted), so
-  a frame starts after ``aresetn`` falls only when the frame before it
-  drained before the fall, or at the first ``clk`` edge after it when the
-  synchronizer's first stage misses that edge. Such a frame runs with the
-  old settings, and no frame follows it until software commits enable again.
+  pending. The set of a frame is applied three ``clk`` edges after the last
+  RGB pair of the frame before it is accepted, or four after its last
+  write-back beat, whichever is later. A frame therefore starts after
+  ``aresetn`` falls only when the frame before it drained before the fall,
+  or at the first ``clk`` edge after it when the first stage misses that
+  edge. Such a frame runs with the old settings, and no frame follows it
+  until software commits enable again.
 - While a domain is in reset no port of that domain accepts or offers a
   transfer.
 

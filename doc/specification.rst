@@ -914,8 +914,12 @@ to 10 gates before their first register. The change prepares both outcomes of
 each handshake from registers and lets the input pick one, and registers the
 AXI read address ahead of the read mux. It was made at commit ``8b9cef6``
 and had a review of its own (Rana-TNR design review, "Review of the
-port-register change"). The final sign-off run (run signoff-5) is of that
-RTL.
+port-register change").
+
+The second change, the AXI-alive hold of commit ``61f075e``, has its reason
+from a failing test: ``test=reset_axi_frames`` saw frames start after an AXI
+reset alone. It had a review of its own (Rana-TNR design review, "Review of
+the AXI reset change"), and every configuration was laid out again with it.
 
 Release 1.1: ID register
 ------------------------

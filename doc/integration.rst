@@ -6,7 +6,7 @@ the slow corner (1.08 V, 125 C) with OCV for ``clk`` at 120 MHz and ``aclk``
 at 60 MHz, and checked for hold at the fast corner too. Ports and registers
 are in the Rana-TNR interface specification, and the sizes and budgets are
 derived in the Rana-TNR specification. Every figure below comes from run
-signoff-6 (commit ``fa12ca8``) unless its row names another run.
+signoff-13 (commit ``7ab99a6``) unless its row names another run.
 
 Outline and pins
 ----------------
@@ -32,9 +32,9 @@ writes the points from the routed straps), so a coarser chip grid needs the
 drop measured again.
 
 The static IR-drop limit is 3% per rail in all. The block's own drop, from
-the TopMetal1 pins down to the cells at the workload's power, is 0.041%
-(0.50 mV) of the supply. We ask the chip to keep its own drop down to the
-block's pins within 2.5%, which leaves 0.5% to the block, 12 times what it
+the TopMetal1 pins down to the cells at the workload's power, is 0.048%
+(0.57 mV) of the supply. We ask the chip to keep its own drop down to the
+block's pins within 2.5%, which leaves 0.5% to the block, 10 times what it
 uses. Signals use Metal1 to Metal5 only, and TopMetal2 stays free over the whole
 block.
 
@@ -46,18 +46,26 @@ insertion of the block. Insertion is measured from the clock pin to every
 flop and SRAM clock pin on the routed database with extracted parasitics
 (``make clock_check``, with ``CLOCK_CORNER=fast`` for the fast corner).
 
-=========  =========  ======  =========  =========  =========  ========
-Clock      Period     Corner  Min (ns)   Mean (ns)  Max (ns)   Skew
-=========  =========  ======  =========  =========  =========  ========
-``clk``    8.333 ns   slow    1.761      1.923      2.191      0.430
-``clk``    8.333 ns   fast    0.841      0.927      1.104      0.263
-``aclk``   16.666 ns  slow    0.726      0.980      1.043
-``aclk``   16.666 ns  fast    0.343      0.454      0.487
-=========  =========  ======  =========  =========  =========  ========
+=========  =========  ======  ========  =========  ========  =========  ========
+Clock      Period     Corner  Min (ns)  Mean (ns)  Max (ns)  Insertion  Skew
+                                                             (ns)       (ns)
+=========  =========  ======  ========  =========  ========  =========  ========
+``clk``    8.333 ns   slow    1.729     1.957      2.150     2.257      0.561
+``clk``    8.333 ns   fast    0.840     0.943      1.088     1.142      0.329
+``aclk``   16.666 ns  slow    0.716     0.983      1.031
+``aclk``   16.666 ns  fast    0.335     0.458      0.488
+=========  =========  ======  ========  =========  ========  =========  ========
+
+Min, mean and max are the nominal arrivals, without derates. Insertion and
+skew are taken with the 5% OCV derates on. The insertion is the latest
+late-derated arrival, and the skew is the largest late-derated arrival at
+one sink less the early-derated arrival at another, less the common path
+pessimism of the two. The check gives only the nominal arrivals for
+``aclk``.
 
 The ``clk`` limits are 2.7 ns of insertion and 0.6 ns of skew at the slow
 corner. ``aclk`` is asynchronous to ``clk`` and is not balanced to it.
-Of the 10,390 flops, 8,224 (79.2%) sit behind a clock gate.
+Of the 10,395 flops, 8,224 (79.1%) sit behind a clock gate.
 
 ``rst_n`` and ``aresetn`` are active low, asserted asynchronously and
 released through two-stage synchronizers inside the block. Either may be
@@ -99,9 +107,9 @@ the larger, and the output hold is the fast corner's. Inputs are driven by
 Interface    Clock  Input arrives    Input held for   Output valid    Output holds
                     by (ns)          at least (ns)    by (ns)         at least (ns)
 ===========  =====  ===============  ===============  ==============  ===============
-DMA streams  clk    7.981            0.870            3.031           1.041
-RGB          clk    7.468            0.822            2.888           1.138
-AXI4-Lite    aclk   15.863           0.608            2.122           0.600
+DMA streams  clk    7.771            1.037            3.182           1.074
+RGB          clk    7.595            0.872            2.837           1.096
+AXI4-Lite    aclk   15.867           0.561            2.170           0.620
 ===========  =====  ===============  ===============  ==============  ===============
 
 The table below holds the same views to the specification's budgets, with
@@ -115,25 +123,25 @@ Interface    Dir  Budget  Setup  Model  Port            Hold    Model  Port
                   (ns)    slack  (ns)                   slack   (ns)
                           (ns)                          (ns)
 ===========  ===  ======  =====  =====  ==============  ======  =====  ===============
-DMA streams  in   3.3     4.677  0.102  wb_ready        -0.497  0.448  ref_data[38]
-DMA streams  out  3.3     1.752  3.031  cur_ready       0.991   1.041  wb_data[21]
-RGB          in   4.2     3.263  0.615  rgb_ready       -0.458  0.409  rgb_ready
-RGB          out  4.2     0.994  2.889  rgb_data[63]    1.088   1.138  rgb_data[26]
-AXI4-Lite    in   7.5     8.359  0.303  axi_wdata[13]   -0.326  0.279  axi_awaddr[11]
-AXI4-Lite    out  7.5     6.544  2.122  axi_awready     0.550   0.600  axi_arready
+DMA streams  in   3.3     4.467  0.312  ref_data[35]    -0.573  0.525  cur_valid
+DMA streams  out  3.3     1.601  3.182  cur_ready       1.024   1.074  wb_data[22]
+RGB          in   4.2     3.391  0.488  rgb_ready       -0.475  0.427  rgb_ready
+RGB          out  4.2     1.046  2.837  rgb_data[66]    1.046   1.096  rgb_data[16]
+AXI4-Lite    in   7.5     8.362  0.299  axi_wdata[15]   -0.314  0.266  axi_awaddr[5]
+AXI4-Lite    out  7.5     6.496  2.170  axi_awready     0.570   0.620  axi_rdata[16]
 ===========  ===  ======  =====  =====  ==============  ======  =====  ===============
 
 Every input reaches a register through at most two gates, so the setup times
 of the inputs are small. Every input group misses hold with a minimum input
 delay of 0 ns, because the hold times carry the clock insertion of the
-block's registers. At the slow corner the misses are larger (-0.916 ns on
-``ref_data[21]``).
+block's registers. At the slow corner the misses are larger (-1.082 ns on
+``cur_valid``).
 
 The scan ports are timed in the functional mode only, at a quarter of their
 clock's period as in the block's functional constraints, and meet setup by
-at least 1.544 ns. Their inputs need hold times like the data inputs (0.980
+at least 1.385 ns. Their inputs need hold times like the data inputs (0.798
 ns on ``scan_in[1]`` at the slow corner). Both resets are bounded to one
-core period and meet it by more than 7.9 ns at every corner. The AXI
+core period and meet it by more than 8.0 ns at every corner. The AXI
 protection bits, the two low address bits and both response codes have no
 arcs, and ``scan_en`` and ``scan_mode`` are held at 0. The check can be
 rerun for one corner with ``CORNER=slow FLOW_DIR=build/flow sta -no_init
@@ -141,8 +149,8 @@ rerun for one corner with ``CORNER=slow FLOW_DIR=build/flow sta -no_init
 without an arc or a port without a budget.
 
 The block's own sign-off counts the same budgets from the mean clock arrival
-at its registers, which is 1.923 ns for ``clk`` and 0.980 ns for ``aclk`` at
-the slow corner and 0.927 ns and 0.454 ns at the fast corner. Counted from
+at its registers, which is 1.957 ns for ``clk`` and 0.983 ns for ``aclk`` at
+the slow corner and 0.943 ns and 0.458 ns at the fast corner. Counted from
 the pin, the chip therefore loses that insertion on output setup and input
 hold, and gains it on input setup and output hold. A chip that balances the
 neighbors' clocks to the block's mean insertion, as planned under "Clocks
@@ -155,8 +163,7 @@ Write-back buffer of the DMA
 
 The last filtered beat of a tile leaves ``wb_data`` within 300 cycles of the
 tile's last raw beat when ``wb_ready`` and ``rgb_ready`` stay high. The sign-off bench of
-run signoff-6 measured 272 cycles at ``SAD_COLUMNS`` 6, and
-``tb/sim_sad_columns.sh`` on the same commit measured 232 at 9. At one tile
+run signoff-13 measured 272 cycles at ``SAD_COLUMNS`` 6. At one tile
 every 128 cycles the DMA therefore has the write-back of a tile still running while it sends the next
 two tiles and part of the third: it keeps the frame-store addresses of up to
 four tiles in flight (three at the measured latency), and its write-back
@@ -171,7 +178,7 @@ Scan
 
 Full scan uses 8 chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6
 hold the core flops on ``clk`` (1,416 or 1,417 flops each), and chain 7 holds
-the 477 AXI-domain flops on ``aclk``. No chain crosses a clock domain,
+the 478 AXI-domain flops on ``aclk``. No chain crosses a clock domain,
 so there are no lockup latches. Shift runs at 25 MHz with both clocks at
 40 ns. ``scan_mode`` and ``scan_en`` are held static, both at 1 in shift and
 at 0 in the functional mode. With ``scan_mode`` high the reset synchronizers
@@ -227,7 +234,7 @@ The kit ships one set of extraction rules, so the three SPEF files differ
 only in the capacitance unit of their headers. Resistance is not scaled.
 The flow and the views read the kit's cell Liberty (revision 0.1.4), while
 the sign-off command reads an older copy (revision 0.1.3). On the worst
-internal path the flow reads about 0.2 ns less setup slack than the
+internal path the flow reads about 0.16 ns less setup slack than the
 sign-off.
 
 Release 1.1
@@ -237,8 +244,8 @@ Release 1.1 adds the read-only ``ID`` register at 0x030 (0x5254_0101) as a
 functional ECO on the routed database of release 1.0. Software tells the
 releases apart by reading it, since 1.0 reads 0 there. For the chip, pins,
 pin order, outline, clocks, scan chains, power grid and feed points stay as
-in 1.0. The figures of this section come from run signoff-7, which built
-both releases from one clean checkout, and ``make handoff`` and ``make
+in 1.0. The figures of this section come from run signoff-13, which built
+both releases from one checkout, and ``make handoff`` and ``make
 id_handoff`` write the two sets of views into ``build/flow/handoff/`` and
 ``build/id_register/flow/handoff/``.
 
@@ -248,29 +255,32 @@ View         Release 1.1 against release 1.0
 GDS          60 more cells beside the ``axi_rdata`` flops of ``u_cfg.u_regs``
              (16 ``sg13g2_a21o_1``, 6 ``sg13g2_or2_1``, 2 ``sg13g2_nor4_1``,
              1 ``sg13g2_and4_1``, 3 ``sg13g2_buf_2``, 16 ``sg13g2_tiehi`` and
-             16 ``sg13g2_tielo``) in place of 55 fill cells, 15 new fill
-             cells in the rest of those runs, and 89 nets routed again
+             16 ``sg13g2_tielo``) in place of 64 fill cells, 19 new fill
+             cells in the rest of those runs, and 76 nets routed again
 LEF          identical
 netlists     the same 60 cells and their nets, every 1.0 cell kept in place
-Liberty      the same pins and arcs; delays and constraints move by at most
-             44 ps (clock to ``axi_rdata[0]``, slow corner) and 20 ps
-             (``scan_in[4]``), every other arc by 12 ps or less
-SPEF         new parasitics on the 89 rerouted nets
-SDC          the same constraints, except that the 228 input and output
-             delays on ``aclk`` count from ``u_cfg.u_regs.aw_word[6]_reg``
-             in place of ``u_cfg.u_regs.weight[108]_reg``
+Liberty      the same pins and arcs. Delays and constraints move by at most
+             23 ps (setup of ``axi_arvalid``, slow corner). Nine other arcs
+             of the slow model, on AXI ports, ``scan_in[6]`` and
+             ``scan_out[3]``, move by 10 to 20 ps, and every other arc by
+             10 ps or less
+SPEF         new parasitics on the 76 rerouted nets and the 15 nets moved
+             beside them. The capacitance of 872 other nets changes by at
+             most 5.2 fF (``u_cfg.u_regs.w_data[22]``)
+SDC          identical
 slice map    identical
 ===========  ===================================================================
 
-The Liberty and SDC changes follow from the new wires beside the read
-flops. The routed ``aclk`` arrivals moved by up to 2 ps, so another register
-now lies nearest the mean arrival from which the port budgets count, and the
-router moved 13 nets beside the touched ones, among them the output wire of
-``axi_rdata[0]`` and the input wire of ``scan_in[4]``. The port timing
-summaries of the two releases differ by 10 ps at most. The ``clk`` insertion
-(1.761 to 2.191 ns, skew 0.430 ns), the scan chains (7 of 1416 or 1417 flops
-on ``clk``, 1 of 477 on ``aclk``), the static IR drop (0.041%) and the
-workload power (66.1 mW) are those of release 1.0.
+The Liberty changes follow from the new wires beside the read flops. The
+router moved 15 nets beside the touched ones, among them two nets of the
+``aclk`` tree, and the latest nominal ``aclk`` arrival moved by 2 ps. In
+both releases ``u_cfg.u_regs.aw_word[5]_reg`` lies nearest the mean arrival
+from which the port budgets count, so the SDC is the same. The port timing
+summaries of the two releases differ by 18 ps at most (the setup time of
+``scan_in[6]`` at the slow corner). The ``clk`` arrivals (1.729 to
+2.150 ns nominal, insertion 2.257 ns, skew 0.561 ns), the scan chains (7 of
+1416 or 1417 flops on ``clk``, 1 of 478 on ``aclk``), the static IR drop
+(0.048%) and the workload power (66.9 mW) are those of release 1.0.
 
 The release number sits in metal. Each of the 16 release bits has an
 ``sg13g2_tiehi`` and an ``sg13g2_tielo`` beside its gate, so a later number
@@ -284,7 +294,7 @@ The compact derivative, ``rana_tnr-compact``, has the function of release
 1.1 on a smaller outline. Its RTL and testbench are those of 1.1, and ``ID``
 at 0x030 reads 0x5254_0101, so software sees release 1.1 and uses its
 programming model. The release bits stay programmable in metal as in 1.1.
-The figures of this section come from run signoff-10, and ``make
+The figures of this section come from run signoff-13, and ``make
 compact_build`` writes the views into
 ``build/compact/id_register/flow/handoff/``. ``make compact_compare`` prints
 how they differ from those of 1.1.
@@ -305,31 +315,32 @@ These differ:
 =============  ===============================================================
 View           Compact against release 1.1
 =============  ===============================================================
-LEF            outline 2304.48 x 1440.18 um (3.32 mm2) in place of 2352.96 x
+LEF            outline 2310.72 x 1443.96 um (3.34 mm2) in place of 2352.96 x
                1470.42 um. Pins keep their edges and order, but the spans
-               shrink with the edges: west 34.02 to 585.90 um (was 34.44 to
-               657.30), south 20.64 to 694.56 um (was 20.64 to 713.76), east
-               818.58 to 1213.38 um (was 818.58 to 1243.20). The largest move
-               is 71.4 um, on the west edge. The pin map follows below.
-feed points    784 VDD and 798 VSS crossings of 56 TopMetal1 straps with 14
-               chip straps, in place of 870 and 812 of 58 straps with 15
-GDS, netlists  a new layout: 45,818 placed cells, 9,160 reset pins on 1,264
-               shared ties, and the ECO's 62 cells with two address buffers
-Liberty        the same pins and arcs with new values. 801 of the 1,170 slow
-               tables move by more than 20 ps, the most 1,127 ps (hold of
-               ``scan_in[0]``)
+               shrink with the edges: west 34.02 to 589.68 um (was 34.44 to
+               657.30), south 20.64 to 696.96 um (was 20.64 to 713.76), east
+               818.58 to 1217.16 um (was 818.58 to 1243.20). The largest move
+               is 67.6 um, on the west edge. The pin map follows below.
+feed points    798 VDD and 798 VSS crossings, 57 TopMetal1 straps of each
+               net with 14 chip straps of each, in place of 870 and 812 of 58
+               straps with 15 and 14
+GDS, netlists  a new layout: 45,504 placed cells, 9,160 reset pins on 1,271
+               shared ties, and the ECO's 60 cells as in 1.1
+Liberty        the same pins and arcs with new values. 696 of the 1,170 slow
+               tables move by more than 20 ps, the most 1,259 ps (hold of
+               ``ref_data[35]``)
 SPEF           new parasitics for every net
 SDC            the same constraints
 slice map      the same registers, on new sites
 =============  ===============================================================
 
 The Liberty models must replace 1.1's, because the port timing moves. At the
-slow corner the worst DMA output (``ref_ready``) now leaves 3.328 ns after
-the clock edge at the pin, where 1.1's worst (``cur_ready``) took 3.031 ns,
-and meets its 3.3 ns budget with 1.455 ns to spare. At the fast corner the
-DMA inputs must now be held 0.700 ns after the clock edge at the pin
-(``cur_data[19]``), where 1.1 asked 0.448 ns (``ref_data[38]``), and
-``scan_in[0]`` 0.650 ns, where 1.1's worst scan input asked 0.472 ns. The
+slow corner the worst DMA output (``ref_ready``) leaves 2.911 ns after the
+clock edge at the pin, where 1.1's worst (``cur_ready``) takes 3.182 ns,
+and meets its 3.3 ns budget with 1.872 ns to spare. At the fast corner the
+DMA inputs must be held 0.594 ns after the clock edge at the pin
+(``cur_data[13]``), where 1.1 asks 0.525 ns (``cur_valid``), and
+``scan_in[0]`` 0.438 ns, where 1.1's worst scan input asks 0.420 ns. The
 port timing summaries in the hand-off folder give every port group at each
 corner.
 
@@ -337,21 +348,21 @@ The chip balances against the compact's own ``clk`` insertion, measured as
 for 1.0 on the ECO database (``make compact_build`` then the
 ``compact_clock_insertion`` check, and ``CLOCK_CORNER=fast``):
 
-=========  ======  =========  =========  =========  ========
-Clock      Corner  Min (ns)   Mean (ns)  Max (ns)   Skew
-=========  ======  =========  =========  =========  ========
-``clk``    slow    1.922      2.098      2.242      0.320
-``clk``    fast    0.888      0.974      1.120      0.231
-``aclk``   slow    0.678      0.933      0.981
-``aclk``   fast    0.305      0.424      0.447
-=========  ======  =========  =========  =========  ========
+=========  ======  ========  =========  ========  =========  ========
+Clock      Corner  Min (ns)  Mean (ns)  Max (ns)  Insertion  Skew
+                                                  (ns)       (ns)
+=========  ======  ========  =========  ========  =========  ========
+``clk``    slow    1.715     1.891      2.064     2.167      0.483
+``clk``    fast    0.815     0.892      0.992     1.042      0.254
+``aclk``   slow    0.678     0.932      0.989
+``aclk``   fast    0.308     0.427      0.450
+=========  ======  ========  =========  ========  =========  ========
 
-At the slow corner the mean ``clk`` insertion is 0.175 ns later than in 1.1
-(1.923 ns) and the skew 0.110 ns smaller. The cause of the later insertion
-was not traced. The compact's static IR drop is 0.038% (0.46 mV at most) at
-the same feed pattern, and its workload power 65.7 mW (14.7 mW clock,
-8.1 mW SRAMs), 0.46 mW below 1.1's, since its clock delay chains use
-``sg13g2_buf_2`` (specification, "Compact flow").
+At the slow corner the mean ``clk`` insertion is 0.066 ns earlier than in
+1.1 (1.957 ns) and the skew 0.078 ns smaller. The compact's static IR drop
+is 0.044% (0.53 mV at most) at the same feed pattern, and its workload power
+65.7 mW (14.8 mW clock, 8.1 mW SRAMs), 1.19 mW below 1.1's, since its clock
+delay chains use ``sg13g2_buf_2`` (specification, "Compact flow").
 
 .. include:: pin_map_compact.rst
 
@@ -362,7 +373,7 @@ The speed grade, ``rana_tnr_133``, has the function of release 1.1 with the
 core clock at 7.5 ns (133.33 MHz). ``ID`` at 0x030 reads 0x5254_0101, so
 software sees release 1.1 and uses its programming model, and the release
 bits stay programmable in metal. The figures of this section come from run
-speed-4, and ``make speed_build`` writes the views into
+signoff-13, and ``make speed_build`` writes the views into
 ``build/speed/id_register/flow/handoff/``. ``make speed_compare`` prints how
 they differ from those of the compact.
 
@@ -388,17 +399,17 @@ View           Speed grade against the compact (1.1c)
 clock          ``clk`` at 7.5 ns in the functional mode, where 1.0 to 1.1c
                take 8.333 ns. Crossings and the resets are bounded by
                7.5 ns.
-LEF            outline 2316.48 x 1447.74 um (3.35 mm2), between the
-               compact's 2304.48 x 1440.18 um and 1.1's 2352.96 x
+LEF            outline 2322.72 x 1451.52 um (3.37 mm2), between the
+               compact's 2310.72 x 1443.96 um and 1.1's 2352.96 x
                1470.42 um. Pins keep their edges and order: west 34.02 to
-               593.46 um, south 20.64 to 699.36 um, east 818.58 to
-               1220.94 um, none more than 7.56 um from its place on the
+               597.24 um, south 20.64 to 701.76 um, east 818.58 to
+               1224.72 um, none more than 7.56 um from its place on the
                compact. The pin map follows below.
 feed points    798 VDD and 798 VSS crossings, 57 TopMetal1 straps of each
                net with 14 chip straps of each
 GDS, netlists  a new layout, with the line store read in two cycles and the
                SRAM capture flops at the SRAM pins
-Liberty        the same pins and arcs with new values. 750 of the 1,170
+Liberty        the same pins and arcs with new values. 774 of the 1,170
                slow tables move by more than 20 ps against the compact's
 SPEF           new parasitics for every net
 SDC            the same constraints at 7.5 ns, with a multicycle path of two
@@ -408,28 +419,29 @@ slice map      the same registers, on new sites
 =============  ===============================================================
 
 The chip must take the speed grade's own Liberty and SDC. At the slow
-corner the worst DMA output (``cur_ready``) leaves 3.258 ns after the clock
-edge at the block's pin, against the compact's 3.328 ns (``ref_ready``). At
-the fast corner the DMA inputs must be held 0.595 ns after the clock edge at
-the pin (``cur_data[14]``), where the compact asked 0.700 ns and 1.1
-0.448 ns, and the scan inputs 0.452 ns (``scan_in[1]``). The port timing
+corner the worst DMA output (``cur_ready``) leaves 3.166 ns after the clock
+edge at the block's pin, against the compact's 2.911 ns (``ref_ready``). At
+the fast corner the DMA inputs must be held 0.536 ns after the clock edge at
+the pin (``ref_data[39]``), where the compact asks 0.594 ns and 1.1
+0.525 ns, and the scan inputs 0.482 ns (``scan_in[2]``). The port timing
 summaries in the hand-off folder give every port group at each corner.
 
 The chip balances against the speed grade's own ``clk`` insertion, measured
 as for 1.0 on the ECO database (the ``speed_clock_insertion`` check, and
 ``CLOCK_CORNER=fast``):
 
-=========  ======  =========  =========  =========  ========
-Clock      Corner  Min (ns)   Mean (ns)  Max (ns)   Skew
-=========  ======  =========  =========  =========  ========
-``clk``    slow    1.731      1.919      2.153      0.422
-``clk``    fast    0.820      0.915      1.032      0.212
-``aclk``   slow    0.683      0.932      1.002
-``aclk``   fast    0.315      0.431      0.467
-=========  ======  =========  =========  =========  ========
+=========  ======  ========  =========  ========  =========  ========
+Clock      Corner  Min (ns)  Mean (ns)  Max (ns)  Insertion  Skew
+                                                  (ns)       (ns)
+=========  ======  ========  =========  ========  =========  ========
+``clk``    slow    1.719     1.925      2.153     2.261      0.583
+``clk``    fast    0.805     0.901      1.052     1.104      0.325
+``aclk``   slow    0.700     0.946      1.004
+``aclk``   fast    0.318     0.437      0.471
+=========  ======  ========  =========  ========  =========  ========
 
-The mean ``clk`` insertion is back at 1.1's (1.923 ns), 0.179 ns earlier
-than the compact's. Of the 10,405 flops, 8,416 (80.9%) sit behind a clock
-gate.
+The mean ``clk`` insertion lies between the compact's (1.891 ns) and 1.1's
+(1.957 ns), 0.034 ns later than the compact's. Of the 10,410 flops, 8,416
+(80.8%) sit behind a clock gate.
 
 .. include:: pin_map_133.rst

@@ -50,4 +50,6 @@ signoff-11     03c60ea  sign-off   +0.225    0.000     +0.068   0         0    2
 release-4      03c60ea  release    +0.225    0.000     +0.068   0         0    2280.0x1425.1  release-4
 signoff-12     185ab77  sign-off   +0.225    0.000     +0.068   0         0    2280.0x1425.1  signoff-12
 release-5      185ab77  release    +0.225    0.000     +0.068   0         0    2280.0x1425.1  release-5
+signoff-13     7ab99a6  sign-off   +0.270    0.000     +0.051   0         0    2286.2x1428.8  signoff-13
+release-6      7ab99a6  release    +0.270    0.000     +0.051   0         0    2286.2x1428.8  release-6
 =============  =======  =========  ========  ========  =======  ========  ===  =============  ============

@@ -163,7 +163,8 @@ Write-back buffer of the DMA
 
 The last filtered beat of a tile leaves ``wb_data`` within 300 cycles of the
 tile's last raw beat when ``wb_ready`` and ``rgb_ready`` stay high. The sign-off bench of
-run signoff-13 measured 272 cycles at ``SAD_COLUMNS`` 6. At one tile
+run signoff-13 measured 272 cycles at ``SAD_COLUMNS`` 6, and
+``tb/sim_sad_columns.sh`` on the same commit measured 232 at 9. At one tile
 every 128 cycles the DMA therefore has the write-back of a tile still running while it sends the next
 two tiles and part of the third: it keeps the frame-store addresses of up to
 four tiles in flight (three at the measured latency), and its write-back

@@ -1135,6 +1135,11 @@ south) the die is 2,304.48 x 1,440.18 um, 3,318,866 um2, against
 3,459,835 um2 for release 1.0. Shared ties give about 107,500 um2 of core
 and the synthesis recovery about 23,500 um2.
 
+With the AXI-alive hold the compact's netlist counts 946,170 um2 of cells as
+the floorplan counts them, which takes the core to 376 rows (1,421.28 um)
+and 4,738 sites (2,274.24 um) and the die to 3,336,587 um2, over the bound
+below (run signoff-13).
+
 Floorplan
 ~~~~~~~~~
 

@@ -36,7 +36,8 @@ listed in `signoff/pending`). The three placement digests matched and all
 24 project checks passed. The release runs of 1.0, 1.1 and 1.1-133 on the
 same databases passed (run release-6). Every figure in this file comes
 from signoff-13 unless a row names another run, and later commits change
-only documents, run records and the generated rows. `runs/runs.rst` lists
+only documents, run records, the generated rows and pictures, and the
+compact's pending row. `runs/runs.rst` lists
 every run.
 
 ## Releases
@@ -50,7 +51,8 @@ every run.
 
 The layouts released before the AXI-alive hold (1.0 at `fa12ca8`, 1.1 at
 `88dfec2`, 1.1c at `3a529d2` and 1.1-133 at `03c60ea`) start frames after
-an AXI reset alone and are replaced by these. The 1.1 RTL and bench are a
+an AXI reset alone. The releases above replace those of 1.0, 1.1 and
+1.1-133, and the compact has no release with the hold yet. The 1.1 RTL and bench are a
 patch (`eco/id_register/`) that `make id_copy` applies to a copy under
 `build/`, and the 1.1 ECO starts from the final 1.0 database only when its
 placement matches the committed digest. The compact's settings are

@@ -1373,7 +1373,7 @@ instead of every cycle.
 Netlist                             Cells (um2,   Power        Run
                                     floorplan)    estimate mW
 ==================================  ============  ===========  ============
-1.1c at 8.333 ns (signed off)       945,000       65.676       signoff-10
+1.1c at 8.333 ns                    945,000       65.676       signoff-10
 1.0 RTL, ``&nf``, 7.5 ns            945,000       72.968       speed-1
 1.0 RTL, late cones, 7.5 ns         951,161       73.226       speed-2
 speed patch, late cones, 7.5 ns     963,015       73.626       speed-4

@@ -112,7 +112,13 @@ aspect gives with it add 17,721 um2 to the die, which puts it 16,587 um2
 (0.5%) over the compact's goal of 3,320,000 um2. The goal is the
 specification's and is not moved. The miss stands in ``signoff/pending``
 with its figure, so the compact is not signed off at this commit and has no
-release run. No other way to the goal was tried. Rounding the rows down
+release run. With the row in place, a second sign-off run of the compact
+on the same database (without ``--record``) gave::
+
+    OPEN  goals        6 of 7 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN rana_tnr-compact (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, faults
+ No other way to the goal was tried. Rounding the rows down
 would start the compact at 53.2% instead of 52.9%, which trades the
 utilization target for the goal, so it was not taken.
 

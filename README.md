@@ -32,7 +32,8 @@ SIGNOFF_ARGS=--record` in a build of `7ab99a6` whose flows of 1.0 and the
 speed grade had been built just before from the same inputs. It gave
 `SIGNOFF PASS` on 1.0, 1.1 and 1.1-133, and `SIGNOFF FAIL` on the compact
 on one goal alone (`die_area_um2`, 3,336,587 um2 against 3,320,000 um2,
-listed in `signoff/pending`). The three placement digests matched and all
+listed in `signoff/pending`; a second run of the compact with that row gave
+`SIGNOFF OPEN` on it alone). The three placement digests matched and all
 24 project checks passed. The release runs of 1.0, 1.1 and 1.1-133 on the
 same databases passed (run release-6). Every figure in this file comes
 from signoff-13 unless a row names another run, and later commits change

@@ -105,7 +105,7 @@ The compact's die
 
 The compact's floorplan sizes the core from its scan-replaced netlist at
 53% and rounds to the nearest row. Its cells grew from 945,148 to 946,170
-um2 (the hold's four flops and their logic, and synthesis of the changed
+um2 (the hold's five flops and their logic, and synthesis of the changed
 netlist), which moved the ideal height from 375.45 to 375.56 rows and the
 rounding from 375 to 376 rows. One more row and the width that the 1.6:1
 aspect gives with it add 17,721 um2 to the die, which puts it 16,587 um2

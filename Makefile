@@ -36,11 +36,11 @@ endef
 SYNTH_SCRIPTS := flow/synth.tcl $(wildcard flow/*.script) flow/config.mk $(FLOW_SETTINGS)
 
 $(eval $(call stamp,synth,$(SYNTH_SCRIPTS) design.json $(RTL_FILES)))
-$(eval $(call stamp,floorplan,flow/floorplan.tcl flow/reset_ties.tcl $(SETTINGS) $(SDC)))
+$(eval $(call stamp,floorplan,flow/floorplan.tcl flow/reset_ties.tcl flow/macro_ties.tcl $(SETTINGS) $(SDC)))
 $(eval $(call stamp,scan,flow/scan.tcl $(SETTINGS)))
 $(eval $(call stamp,pdn,flow/pdn.tcl $(SETTINGS)))
 $(eval $(call stamp,slices,flow/slices.tcl flow/sram_capture.tcl $(SETTINGS)))
-$(eval $(call stamp,place,flow/place.tcl flow/reset_ties.tcl $(SETTINGS) $(SDC)))
+$(eval $(call stamp,place,flow/place.tcl flow/reset_ties.tcl flow/macro_ties.tcl $(SETTINGS) $(SDC)))
 $(eval $(call stamp,cts,flow/cts.tcl flow/sram_branches.tcl $(SETTINGS) $(SDC)))
 $(eval $(call stamp,grt,flow/grt.tcl flow/sram_branches.tcl $(SETTINGS) $(SDC)))
 $(eval $(call stamp,route,flow/drt.tcl $(SETTINGS) $(SDC)))

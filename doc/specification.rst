@@ -1017,8 +1017,8 @@ Compact derivative (release 1.1c)
 The compact derivative, ``rana_tnr-compact``, implements release 1.1 on a
 smaller outline. Its RTL, testbench and ``ID`` value (0x5254_0101) are those
 of release 1.1, metal-programmable release bits included, and every target
-of release 1.0 holds. Only the synthesis mapping, the reset ties and the
-outline change, and they are set by ``flow/compact.tcl``, which the flow
+of release 1.0 holds. Only the synthesis mapping, the reset and SRAM ties
+and the outline change, and they are set by ``flow/compact.tcl``, which the flow
 reads after ``flow/settings.tcl``. It is built in two steps. The 1.0 RTL is
 implemented with the compact's settings in ``build/compact/flow``, and the
 1.1 ECO script then runs on that routed database and writes
@@ -1071,13 +1071,30 @@ pins of 4.8 fF and up to about 110 um of wire.
 global placement and ``repair_tie_fanout``. It walks the reset pins in
 serpentine order over 40 um columns and closes a group when it has eight
 pins or the next pin would stretch it beyond the reach. One tie per group is
-kept and placed at the group's centre, and the others are removed. The
-ties of other constants (SRAM controls, unused outputs) are left to
-``repair_tie_fanout`` as in 1.0.
+kept and placed at the group's centre, and the others are removed.
 
 A trial placement of the compact's netlist in the 1.0 floorplan gave 1,247
 ties for 9,160 pins, 7.35 pins a tie. The floorplan counts 7 pins a tie,
 1,309 ties, and the utilization check counts the ties that are left.
+
+Shared SRAM ties
+~~~~~~~~~~~~~~~~
+
+The bit masks, ``A_DLY`` and the BIST inputs of the eight SRAMs are 1,420
+pins held at a constant, and in 1.0 each has its own tie. In the compact the
+pins of one macro that take the same constant share a tie, up to eight, in
+their order along the pin edge, and a group closes when it is full or when
+its pins would span more than 80 um. Eight ``A_BM`` pins span 78.7 um at the
+bit pitch of 11.24 um, and eight BIST data and mask pins, which alternate,
+span 39.3 um. The constant costs only wire, and a tie may drive 0.3 pF.
+
+``flow/macro_ties.tcl`` forms the groups from the pins' places in the
+macro's own outline, which placement does not change, so the floorplan
+counts exactly the ties that placement keeps, 187 for the 1,420 pins. In the
+placement stage, after ``repair_tie_fanout``, the tie beside each group's
+middle pin drives the whole group and the others are removed. The ties of
+the constant response outputs (``axi_bresp``, ``axi_rresp``) and of the four
+flops whose D input is constant stay as in 1.0.
 
 Synthesis area recovery
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1117,28 +1134,32 @@ Outline
 
 The outline is counted as in 1.0: every flop at its scan twin, the ties, the
 other cells without synthesis buffers, and the macros, at 53% and 1.6:1.
+The figures are those of the netlist with the AXI-alive hold.
 
 =====================================================  ============
 Item                                                   Area (um2)
 =====================================================  ============
-cells of the compact netlist, as the floorplan counts  1,001,974
+cells of the compact netlist, as the floorplan counts  1,003,149
 less 9,160 reset ties                                  -66,480
-plus 1,309 shared ties at 7 pins a tie                 +9,500
+plus 1,309 shared reset ties at 7 pins a tie           +9,500
+less 1,420 SRAM ties                                   -10,306
+plus 187 shared SRAM ties                              +1,357
 macros                                                 762,835
-total                                                  1,707,829
-core at 53%                                            3,222,319
+total                                                  1,700,056
+core at 53%                                            3,207,653
 =====================================================  ============
 
-The core is 375 rows (1,417.50 um) high and 4,725 sites (2,268.00 um) wide.
-With the die margins of 1.0 (18.24 um east and west, 11.34 um north and
-south) the die is 2,304.48 x 1,440.18 um, 3,318,866 um2, against
-3,459,835 um2 for release 1.0. Shared ties give about 107,500 um2 of core
-and the synthesis recovery about 23,500 um2.
+The core is 375 rows (1,417.50 um) high and 4,725 sites (2,268.00 um) wide,
+so it starts at 52.9%. With the die margins of 1.0 (18.24 um east and west,
+11.34 um north and south) the die is 2,304.48 x 1,440.18 um, 3,318,866 um2,
+against 3,459,835 um2 for release 1.0. Shared reset ties give about
+107,500 um2 of core, shared SRAM ties about 16,900 um2 and the synthesis
+recovery about 23,500 um2.
 
-With the AXI-alive hold the compact's netlist counts 946,170 um2 of cells as
-the floorplan counts them, which takes the core to 376 rows (1,421.28 um)
-and 4,738 sites (2,274.24 um) and the die to 3,336,587 um2, over the bound
-below (run signoff-13).
+The rows are rounded to the nearest, and one row with the width that 1.6:1
+gives it adds 17,721 um2 of die. Without the shared SRAM ties the netlist
+with the AXI-alive hold needs 375.56 rows and gets 376, a die of
+3,336,587 um2 (run signoff-13).
 
 Floorplan
 ~~~~~~~~~
@@ -1199,14 +1220,14 @@ Every target of release 1.0 holds for the compact. These are its own,
 stated before its first layout run and not moved after it. A miss is listed
 in ``signoff/pending`` with its figure.
 
-==================  ==========  ==================================================
+==================  ==========  ========================================================
 Figure              Bound       Derivation
-==================  ==========  ==================================================
-``die_area_um2``    3,320,000   the outline above, 3,318,866 um2, rounded up
+==================  ==========  ========================================================
+``die_area_um2``    3,320,000   the outline of run compact-1, 3,318,866 um2, rounded up
 ``power_mw``        66.1352     release 1.1 at the workload (run signoff-7)
 ``cells_added``     100         the 1.1 ECO's bound
 ``nets_rerouted``   130         the 1.1 ECO's bound
-==================  ==========  ==================================================
+==================  ==========  ========================================================
 
 Speed grade (release 1.1-133)
 -----------------------------

@@ -31,3 +31,9 @@ set reset_pins_per_tie 8
 set reset_tie_reach    80.0
 set reset_tie_band     40.0
 set reset_tie_share    7.0
+
+# SRAM TIES
+# Bit masks, A_DLY and the BIST inputs of one macro share ties by eight along
+# its pin edge. Eight A_BM pins span 78.7 um at the bit pitch of 11.24 um.
+set macro_pins_per_tie 8
+set macro_tie_reach    80.0

@@ -24,16 +24,31 @@ set cell_area  0.0
 set macro_area 0.0
 
 # Reset ties that a derivative shares count at the share it reaches.
+set tie_master [$db findMaster sg13g2_tiehi]
+set tie_area   [expr {double([$tie_master getWidth]) * [$tie_master getHeight] / $dbu / $dbu}]
 set shared_ties {}
 if {$reset_pins_per_tie > 1} {
   source [file join [file dirname [info script]] reset_ties.tcl]
   foreach entry [reset_tie_pins $block] {
     dict set shared_ties [lindex $entry 1] 1
   }
-  set tie_master [$db findMaster sg13g2_tiehi]
-  set tie_area   [expr {double([$tie_master getWidth]) * [$tie_master getHeight] / $dbu / $dbu}]
   set cell_area  [expr {ceil([dict size $shared_ties] / $reset_tie_share) * $tie_area}]
   puts [format "CORE %d reset ties counted as %.0f" [dict size $shared_ties] [expr {ceil([dict size $shared_ties] / $reset_tie_share)}]]
+}
+
+# SRAM ties count as the groups that placement will form.
+if {$macro_pins_per_tie > 1} {
+  source [file join [file dirname [info script]] macro_ties.tcl]
+  set macro_ties 0
+  set macro_groups [macro_tie_groups $block]
+  foreach group $macro_groups {
+    foreach entry $group {
+      dict set shared_ties [lindex $entry 1] 1
+      incr macro_ties
+    }
+  }
+  set cell_area  [expr {$cell_area + [llength $macro_groups] * $tie_area}]
+  puts [format "CORE %d SRAM ties counted as %d" $macro_ties [llength $macro_groups]]
 }
 
 foreach inst [$block getInsts] {

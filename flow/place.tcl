@@ -139,6 +139,10 @@ if {$reset_pins_per_tie > 1} {
   source [file join [file dirname [info script]] reset_ties.tcl]
   cluster_reset_ties
 }
+if {$macro_pins_per_tie > 1} {
+  source [file join [file dirname [info script]] macro_ties.tcl]
+  share_macro_ties
+}
 estimate_parasitics -placement
 set slice_masters [slice_masters]
 repair_design

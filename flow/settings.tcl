@@ -99,6 +99,10 @@ set reset_tie_reach    0.0
 set reset_tie_band     0.0
 set reset_tie_share    1.0             ;# pins a tie that the floorplan counts
 
+# SRAM pins at a constant, one tie each
+set macro_pins_per_tie 1
+set macro_tie_reach    0.0
+
 # SCAN
 set scan_chains    8
 set axi_chain      7

@@ -1006,10 +1006,19 @@ unchanged pins, about a quarter of the touched count. The bound allows twice
 that share of the 86 touched nets (40), rounded up to 44.
 
 No hold cell is expected, because every new path adds one or two gates to a
-read path that already met hold. No antenna diode is expected, because every
-new net stays within about 100 um of the read flops. A new cell normally
-takes the place of a run of fill cells of exactly its width, and a remainder
-is filled with at most three fill cells where no exact run lies near.
+read path that already met hold. A new cell normally takes the place of a
+run of fill cells of exactly its width, and a remainder is filled with at
+most three fill cells where no exact run lies near.
+
+Every new net stays within about 100 um of the read flops, so antenna
+violations are rare. Where the check finds one, the ECO puts an
+``sg13g2_antennanp`` beside each violating gate pin, in fill like the other
+new cells, and routes its net again, for up to three rounds.
+``repair_antennas`` cannot serve here, since it legalizes its diodes with the
+detailed placer, which finds no free site among the fill (DPL-0036). On the
+compact's layout the read word of bit 12 reached a cumulative area ratio of
+210.5 on Metal3 at the gate of ``id_gate_12``, against 200, and one diode
+cleared it.
 
 Compact derivative (release 1.1c)
 ---------------------------------

@@ -404,34 +404,57 @@ global_route -end_incremental
 detailed_route -output_drc $final/drc.rpt -verbose 1
 
 # ANTENNAS
-# Diodes are placed in fill like the other new cells, then routed again.
+# repair_antennas legalizes its diodes with the detailed placer, which finds
+# no free site among the fill (DPL-0036). A diode therefore goes beside every
+# violating gate pin by hand, in fill like the other new cells, and its net
+# is routed again.
+proc violating_pins {report_file} {
+  set pins {}
+  set net ""
+  set pin ""
+  set fh [open $report_file]
+  while {[gets $fh line] >= 0} {
+    if {[regexp {^\s*Net:\s*(\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s*Pin:\s*(\S+)} $line -> pin]} {
+    } elseif {[string match -nocase *violated* $line] && $pin ne ""} {
+      dict set pins $pin $net
+    }
+  }
+  close $fh
+  return $pins
+}
+
 set round 0
-while {[check_antennas] && $round < 3} {
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
+set diodes 0
+while {[check_antennas -report_file $final/antenna_$round.rpt] && $round < 3} {
+  set pins [violating_pins $final/antenna_$round.rpt]
+  if {![dict size $pins]} {
+    error "check_antennas found violations that $final/antenna_$round.rpt does not name"
   }
   global_route -start_incremental
-  repair_antennas sg13g2_antennanp
-  foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} {
-      set net [[lindex [$inst getITerms] 0] getNet]
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-          set net [$iterm getNet]
-          dict set touched [$net getName] $net
-        }
-      }
-      lassign [$inst getLocation] x y
-      place_in_fill $inst $x $y
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+  dict for {pin net_name} $pins {
+    set gate [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    set net  [$block findNet $net_name]
+    if {$gate eq "NULL" || $net eq "NULL"} {
+      error "antenna report names $pin on $net_name, which the database does not hold"
     }
+    set diode [add_cell sg13g2_antennanp ${prefix}_diode_$diodes]
+    connect $diode A $net
+    lassign [$gate getLocation] x y
+    place_in_fill $diode $x $y
+    dict set touched [$net getName] $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr diodes
   }
   global_route -end_incremental
   detailed_route -output_drc $final/drc.rpt -verbose 1
   incr round
+}
+if {[check_antennas]} {
+  error "antenna violations left after $round rounds"
 }
 global_connect
 check_placement -verbose
@@ -460,7 +483,7 @@ foreach inst [$block getInsts] {
 }
 puts "ECO $added_count cells added, [expr {$added_count - $added_fill}] of them logic and $added_fill fill"
 puts "ECO [expr {$start_fill_count - $start_fill}] fill cells of the start database $::env(START_DB) taken out"
-puts "ECO [dict size $touched] nets routed again, [llength $new_nets] of them new, $hold_cells hold cells, $round antenna rounds"
+puts "ECO [dict size $touched] nets routed again, [llength $new_nets] of them new, $hold_cells hold cells, $diodes diodes in $round antenna rounds"
 
 # DATABASE, DEF AND NETLIST
 write_db $final/$design.odb

@@ -1196,7 +1196,7 @@ and in 1.0 it reports the two channels above.
 Compact flow
 ~~~~~~~~~~~~
 
-Three steps of the flow differ in the compact, each because a run of the
+Four steps of the flow differ in the compact, each because a run of the
 compact showed the need.
 
 * Setup repair can upsize a fixed slice register into its neighbour's site
@@ -1221,6 +1221,13 @@ compact showed the need.
 * The 1.1 ECO found two address bits (``ar_word[0]`` and ``ar_word[1]``) at
   eight loads before its decode input and now buffers them (release 1.1,
   release bits).
+* On the 375-row outline the tree left the clock pins of ``u_line0`` to
+  ``u_line2`` 0.46 to 0.48 ns ahead of the latest late arrival (2.303 ns,
+  behind the ``u_ref`` entry gates), and the skew with OCV was 0.603 ns
+  (run signoff-14). The flow's ECO stage gives every SRAM clock pin more
+  than 0.45 ns ahead (``sram_clock_lead``) one more ``sg13g2_buf_2`` stage,
+  about 0.1 ns, before hold repair, which then sees the later SRAM clock.
+  The line reads kept 0.82 ns of setup slack before the stage.
 
 Compact targets
 ~~~~~~~~~~~~~~~

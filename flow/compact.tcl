@@ -23,6 +23,11 @@ set slice_keep_masters 1
 # and 65.442 mW as sg13g2_buf_2, masters swapped in place.
 set clock_delay_buffer sg13g2_buf_2
 
+# The compact's tree left u_line0 to u_line2 0.46 to 0.48 ns ahead of the
+# latest late arrival, which gave 0.603 ns of skew with OCV (run
+# signoff-14). A pin more than 0.45 ns ahead gets one more stage at the ECO.
+set sram_clock_lead 0.45
+
 # RESET TIES
 # Up to eight reset pins a tie, the kit's fanout limit, within 80 um of half
 # perimeter. The floorplan counts seven pins a tie, the share that the trial

@@ -21,6 +21,34 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# SRAM CLOCK STAGES
+# An SRAM clock pin that the tree left more than sram_clock_lead ahead of the
+# latest late arrival at any sink gets one more delay stage, about 0.1 ns at
+# the slow corner, so that the skew with OCV stays inside its limit. Hold
+# repair below then sees the later SRAM clock.
+if {$sram_clock_lead > 0} {
+  set latest 0.0
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || abs($arrival) > 1e10} {
+      error "no clock arrival at [get_full_name $pin]"
+    }
+    set latest [expr {max($latest, $arrival)}]
+  }
+  set stage 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [get_pins [string map {\\ {}} [$inst getName]]/A_CLK]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$latest - $arrival > $sram_clock_lead} {
+      insert_buffer -buffer_cell $clock_delay_buffer -load_pins $pin \
+        -buffer_name sram_clock_stage_$stage -net_name sram_clock_net_$stage
+      puts [format "ECO %s clock at %.3f ns, latest sink %.3f ns: one stage added" [get_full_name $pin] $arrival $latest]
+      incr stage
+    }
+  }
+}
+
 source [file join [file dirname [info script]] sram_branches.tcl]
 source [file join [file dirname [info script]] sram_outputs.tcl]
 set slice_masters [slice_masters]

@@ -88,6 +88,7 @@ set chain_band     60.0
 # the delay that balancing counts for each.
 set clock_delay_buffer sg13g2_buf_8
 set clock_delay_step   0.12            ;# ns
+set sram_clock_lead    0.0             ;# ns, 0 keeps the SRAM clock pins as built
 
 # Repair may resize a fixed slice register into its neighbour's site, so a
 # derivative can put each one back to its own master after repair.

@@ -6,7 +6,8 @@ the slow corner (1.08 V, 125 C) with OCV for ``clk`` at 120 MHz and ``aclk``
 at 60 MHz, and checked for hold at the fast corner too. Ports and registers
 are in the Rana-TNR interface specification, and the sizes and budgets are
 derived in the Rana-TNR specification. Every figure below comes from run
-signoff-13 (commit ``7ab99a6``) unless its row names another run.
+signoff-13 (commit ``7ab99a6``) unless its section or row names another
+run.
 
 Outline and pins
 ----------------
@@ -295,8 +296,8 @@ The compact derivative, ``rana_tnr-compact``, has the function of release
 1.1 on a smaller outline. Its RTL and testbench are those of 1.1, and ``ID``
 at 0x030 reads 0x5254_0101, so software sees release 1.1 and uses its
 programming model. The release bits stay programmable in metal as in 1.1.
-The figures of this section come from run signoff-13, and ``make
-compact_build`` writes the views into
+The figures of this section come from run compact-4 (commit ``f3c9b19``),
+and ``make compact_build`` writes the views into
 ``build/compact/id_register/flow/handoff/``. ``make compact_compare`` prints
 how they differ from those of 1.1.
 
@@ -316,32 +317,34 @@ These differ:
 =============  ===============================================================
 View           Compact against release 1.1
 =============  ===============================================================
-LEF            outline 2310.72 x 1443.96 um (3.34 mm2) in place of 2352.96 x
+LEF            outline 2304.48 x 1440.18 um (3.32 mm2) in place of 2352.96 x
                1470.42 um. Pins keep their edges and order, but the spans
-               shrink with the edges: west 34.02 to 589.68 um (was 34.44 to
-               657.30), south 20.64 to 696.96 um (was 20.64 to 713.76), east
-               818.58 to 1217.16 um (was 818.58 to 1243.20). The largest move
-               is 67.6 um, on the west edge. The pin map follows below.
-feed points    798 VDD and 798 VSS crossings, 57 TopMetal1 straps of each
-               net with 14 chip straps of each, in place of 870 and 812 of 58
-               straps with 15 and 14
-GDS, netlists  a new layout: 45,504 placed cells, 9,160 reset pins on 1,271
-               shared ties, and the ECO's 60 cells as in 1.1
-Liberty        the same pins and arcs with new values. 696 of the 1,170 slow
-               tables move by more than 20 ps, the most 1,259 ps (hold of
-               ``ref_data[35]``)
+               shrink with the edges: west 34.02 to 585.90 um (was 34.44 to
+               657.30), south 20.64 to 694.56 um (was 20.64 to 713.76), east
+               818.58 to 1213.38 um (was 818.58 to 1243.20). The largest move
+               is 71.4 um, on the west edge. The pin map follows below.
+feed points    784 VDD and 798 VSS crossings, 56 and 57 TopMetal1 straps
+               with 14 chip straps of each net, in place of 870 and 812 of
+               58 straps with 15 and 14
+GDS, netlists  a new layout: 44,401 placed cells, 9,160 reset pins on 1,264
+               shared ties, 1,420 SRAM pins at a constant on 187 ties, one
+               more clock stage ahead of each line macro, and the ECO's 60
+               cells as in 1.1 with one antenna diode
+Liberty        the same pins and arcs with new values. 703 of the 1,170 slow
+               tables move by more than 20 ps, the most 1,178 ps (hold of
+               ``ref_data[47]``)
 SPEF           new parasitics for every net
 SDC            the same constraints
 slice map      the same registers, on new sites
 =============  ===============================================================
 
 The Liberty models must replace 1.1's, because the port timing moves. At the
-slow corner the worst DMA output (``ref_ready``) leaves 2.911 ns after the
+slow corner the worst DMA output (``ref_ready``) leaves 3.070 ns after the
 clock edge at the pin, where 1.1's worst (``cur_ready``) takes 3.182 ns,
-and meets its 3.3 ns budget with 1.872 ns to spare. At the fast corner the
-DMA inputs must be held 0.594 ns after the clock edge at the pin
-(``cur_data[13]``), where 1.1 asks 0.525 ns (``cur_valid``), and
-``scan_in[0]`` 0.438 ns, where 1.1's worst scan input asks 0.420 ns. The
+and meets its 3.3 ns budget with 1.713 ns to spare. At the fast corner the
+DMA inputs must be held 0.578 ns after the clock edge at the pin
+(``ref_data[18]``), where 1.1 asks 0.525 ns (``cur_valid``), and
+``scan_in[1]`` 0.418 ns, where 1.1's worst scan input asks 0.420 ns. The
 port timing summaries in the hand-off folder give every port group at each
 corner.
 
@@ -353,16 +356,16 @@ for 1.0 on the ECO database (``make compact_build`` then the
 Clock      Corner  Min (ns)  Mean (ns)  Max (ns)  Insertion  Skew
                                                   (ns)       (ns)
 =========  ======  ========  =========  ========  =========  ========
-``clk``    slow    1.715     1.891      2.064     2.167      0.483
-``clk``    fast    0.815     0.892      0.992     1.042      0.254
-``aclk``   slow    0.678     0.932      0.989
-``aclk``   fast    0.308     0.427      0.450
+``clk``    slow    1.773     1.922      2.193     2.303      0.578
+``clk``    fast    0.839     0.917      1.046     1.099      0.291
+``aclk``   slow    0.683     0.934      0.995
+``aclk``   fast    0.309     0.426      0.452
 =========  ======  ========  =========  ========  =========  ========
 
-At the slow corner the mean ``clk`` insertion is 0.066 ns earlier than in
-1.1 (1.957 ns) and the skew 0.078 ns smaller. The compact's static IR drop
-is 0.044% (0.53 mV at most) at the same feed pattern, and its workload power
-65.7 mW (14.8 mW clock, 8.1 mW SRAMs), 1.19 mW below 1.1's, since its clock
+At the slow corner the mean ``clk`` insertion is 0.035 ns earlier than in
+1.1 (1.957 ns) and the skew 0.017 ns larger. The compact's static IR drop
+is 0.037% (0.45 mV at most) at the same feed pattern, and its workload power
+65.5 mW (14.7 mW clock, 8.1 mW SRAMs), 1.42 mW below 1.1's, since its clock
 delay chains use ``sg13g2_buf_2`` (specification, "Compact flow").
 
 .. include:: pin_map_compact.rst
@@ -401,16 +404,17 @@ clock          ``clk`` at 7.5 ns in the functional mode, where 1.0 to 1.1c
                take 8.333 ns. Crossings and the resets are bounded by
                7.5 ns.
 LEF            outline 2322.72 x 1451.52 um (3.37 mm2), between the
-               compact's 2310.72 x 1443.96 um and 1.1's 2352.96 x
+               compact's 2304.48 x 1440.18 um and 1.1's 2352.96 x
                1470.42 um. Pins keep their edges and order: west 34.02 to
                597.24 um, south 20.64 to 701.76 um, east 818.58 to
-               1224.72 um, none more than 7.56 um from its place on the
+               1224.72 um, none more than 11.34 um from its place on the
                compact. The pin map follows below.
 feed points    798 VDD and 798 VSS crossings, 57 TopMetal1 straps of each
-               net with 14 chip straps of each
+               net with 14 chip straps of each, where the compact has 784
+               and 798
 GDS, netlists  a new layout, with the line store read in two cycles and the
                SRAM capture flops at the SRAM pins
-Liberty        the same pins and arcs with new values. 774 of the 1,170
+Liberty        the same pins and arcs with new values. 674 of the 1,170
                slow tables move by more than 20 ps against the compact's
 SPEF           new parasitics for every net
 SDC            the same constraints at 7.5 ns, with a multicycle path of two
@@ -421,9 +425,9 @@ slice map      the same registers, on new sites
 
 The chip must take the speed grade's own Liberty and SDC. At the slow
 corner the worst DMA output (``cur_ready``) leaves 3.166 ns after the clock
-edge at the block's pin, against the compact's 2.911 ns (``ref_ready``). At
+edge at the block's pin, against the compact's 3.070 ns (``ref_ready``). At
 the fast corner the DMA inputs must be held 0.536 ns after the clock edge at
-the pin (``ref_data[39]``), where the compact asks 0.594 ns and 1.1
+the pin (``ref_data[39]``), where the compact asks 0.578 ns and 1.1
 0.525 ns, and the scan inputs 0.482 ns (``scan_in[2]``). The port timing
 summaries in the hand-off folder give every port group at each corner.
 
@@ -441,8 +445,8 @@ Clock      Corner  Min (ns)  Mean (ns)  Max (ns)  Insertion  Skew
 ``aclk``   fast    0.318     0.437      0.471
 =========  ======  ========  =========  ========  =========  ========
 
-The mean ``clk`` insertion lies between the compact's (1.891 ns) and 1.1's
-(1.957 ns), 0.034 ns later than the compact's. Of the 10,410 flops, 8,416
+The mean ``clk`` insertion lies between the compact's (1.922 ns) and 1.1's
+(1.957 ns), 0.003 ns later than the compact's. Of the 10,410 flops, 8,416
 (80.8%) sit behind a clock gate.
 
 .. include:: pin_map_133.rst

@@ -9,8 +9,9 @@ From run eco-1 on, the hold column gives release 1.1; signoff-7 gave
 +0.060 ns for release 1.0. From run synth-area-1 on, the rows give the
 compact derivative, and synth-area-1 gives the chosen mapping's trial
 placement in the 1.0 floorplan. From run speed-1 on, the rows give the speed
-grade, timed at 7.5 ns. "dev sign" marks a sign-off run on a build
-folder outside a clean make signoff, which records no row.
+grade, timed at 7.5 ns, except compact-4 and release-7, which give the
+compact. "dev sign" marks a sign-off run on a build folder outside a clean
+make signoff; compact-4 wrote the compact's rows with ``--record``.
 
 =============  =======  =========  ========  ========  =======  ========  ===  =============  ============
 run            commit   stage      WNS (ns)  TNS (ns)  hold     overflow  DRC  core (um)      record
@@ -52,4 +53,7 @@ signoff-12     185ab77  sign-off   +0.225    0.000     +0.068   0         0    2
 release-5      185ab77  release    +0.225    0.000     +0.068   0         0    2280.0x1425.1  release-5
 signoff-13     7ab99a6  sign-off   +0.270    0.000     +0.051   0         0    2286.2x1428.8  signoff-13
 release-6      7ab99a6  release    +0.270    0.000     +0.051   0         0    2286.2x1428.8  release-6
+signoff-14     2bf40db  sign-off   +0.270    0.000     +0.051   0         0    2286.2x1428.8  signoff-14
+compact-4      24c4077  dev sign   +0.474    0.000     +0.051   0         0    2268.0x1417.5  compact-4
+release-7      f3c9b19  release    +0.474    0.000     +0.051   0         0    2268.0x1417.5  release-7
 =============  =======  =========  ========  ========  =======  ========  ===  =============  ============

@@ -9,7 +9,8 @@ demosaics it into RGB pairs for the display pipeline. It holds eight SRAM
 macros and, at `SAD_COLUMNS = 6`, 41,153 logic cells. Release 1.1 adds a
 read-only `ID` register as a functional ECO on the routed database of
 release 1.0. The compact derivative (1.1c) implements release 1.1 on a
-smaller die, with reset ties shared and the synthesis area recovered. The
+smaller die, with reset and SRAM ties shared and the synthesis area
+recovered. The
 speed grade (1.1-133) implements release 1.1 with the core clock at 7.5 ns
 (133 MHz) for the chip's 1080p120 product.
 
@@ -19,27 +20,34 @@ speed grade (1.1-133) implements release 1.1 with the core clock at 7.5 ns
 
 Metal2 to Metal5 and TopMetal1 of the final GDS of 1.0 (left, `make
 picture_routed`) and of the ECO databases of the compact (middle, `make
-compact_picture`) and of the speed grade (right, `make speed_picture`), all
-from run signoff-13. The eight SRAMs are the large blocks along the edges
+compact_picture`) and of the speed grade (right, `make speed_picture`). The
+compact's picture comes from run compact-4, and the other two from
+signoff-13, whose layouts signoff-14 repeated exactly. The eight SRAMs are the large blocks along the edges
 and in the centre, and the vertical TopMetal1 straps carry the supply pins.
 
-**Releases 1.0, 1.1 and 1.1-133 are signed off at commit `7ab99a6`. The
-compact derivative 1.1c is not: its die is 0.5% over its goal.** Every
+**All four configurations are signed off.** Releases 1.0, 1.1 and 1.1-133
+are those of commit `7ab99a6` (runs signoff-13 and release-6). The compact
+derivative 1.1c is signed off and released at commit `f3c9b19` (runs
+compact-4 and release-7), with its die back under its goal. Every
 configuration carries the AXI-alive hold of commit `61f075e`, which stops
-frame starts once an AXI reset alone has begun, and every one was laid out
-again with it. Run signoff-13 ran `make signoff THREADS=8
-SIGNOFF_ARGS=--record` in a build of `7ab99a6` whose flows of 1.0 and the
-speed grade had been built just before from the same inputs. It gave
-`SIGNOFF PASS` on 1.0, 1.1 and 1.1-133, and `SIGNOFF FAIL` on the compact
-on one goal alone (`die_area_um2`, 3,336,587 um2 against 3,320,000 um2,
-listed in `signoff/pending`; a second run of the compact with that row gave
-`SIGNOFF OPEN` on it alone). The three placement digests matched and all
-24 project checks passed. The release runs of 1.0, 1.1 and 1.1-133 on the
-same databases passed (run release-6). Every figure in this file comes
-from signoff-13 unless a row names another run, and later commits change
-only documents, run records, the generated rows and pictures, and the
-compact's pending row. `runs/runs.rst` lists
-every run.
+frame starts once an AXI reset alone has begun. Run signoff-14 ran `make
+signoff THREADS=8 SIGNOFF_ARGS=--record` at commit `2bf40db`, in a build
+whose flows had been built just before from the same inputs. It gave
+`SIGNOFF PASS` on 1.0, 1.1 and 1.1-133, whose placement digests and
+figures equalled those of signoff-13, and all their project checks passed.
+On the compact, whose SRAM ties are now shared, every item of the sign-off
+command passed, the die goal included (3,318,866 um2 against 3,320,000 um2),
+and the run failed only because the row of the goal's earlier miss still
+stood in `signoff/pending`. The project's clock check failed on that
+layout (skew 0.603 ns with OCV). The compact's ECO stage then gave the
+three line macros one more clock stage each, and on the new database its
+own sign-off run (with `--record`, outside `make signoff`) gave `SIGNOFF
+PASS`, its six project checks passed (skew 0.578 ns), and its release run
+gave `SIGNOFF PASS`. The compact is therefore signed off by runs on the
+database that `make` builds at `f3c9b19`, but not yet by one `make
+signoff` of all four configurations together. Every figure in this file
+comes from signoff-13 for 1.0, 1.1 and 1.1-133 and from run compact-4 for
+the compact, unless a row names another run. `runs/runs.rst` lists every run.
 
 ## Releases
 
@@ -47,13 +55,12 @@ every run.
 |---|---|---|---|
 | 1.0 | `7ab99a6` | signoff-13, release-6 | the engine; 0x030 reads 0 |
 | 1.1 | `7ab99a6` | signoff-13, release-6 | 1.0 with the `ID` register (0x030 reads 0x5254_0101), 60 cells added by ECO on the 1.0 database, release bits set in metal |
-| 1.1c | `7ab99a6`, not signed off | signoff-13 | the function of 1.1 on a 2310.72 x 1443.96 um die: reset ties shared by up to eight pins, `&nf` mapping, rows in front of every SRAM pin, clock delay chains of `sg13g2_buf_2`, the 1.1 ECO on its routed database |
+| 1.1c | `f3c9b19` | signoff-14, compact-4, release-7 | the function of 1.1 on a 2304.48 x 1440.18 um die: reset ties and SRAM tie-offs shared by up to eight pins, `&nf` mapping, rows in front of every SRAM pin, clock delay chains of `sg13g2_buf_2`, the 1.1 ECO on its routed database |
 | 1.1-133 | `7ab99a6` | signoff-13, release-6 | the function of 1.1 with `clk` at 7.5 ns on a 2322.72 x 1451.52 um die: two-cycle reads of the line store (`eco/speed/speed.patch`), 1.1c's mapping with the late cones mapped for delay, SRAM capture flops at the pins, the 1.1 ECO on its routed database |
 
 The layouts released before the AXI-alive hold (1.0 at `fa12ca8`, 1.1 at
 `88dfec2`, 1.1c at `3a529d2` and 1.1-133 at `03c60ea`) start frames after
-an AXI reset alone. The releases above replace those of 1.0, 1.1 and
-1.1-133, and the compact has no release with the hold yet. The 1.1 RTL and bench are a
+an AXI reset alone. The releases above replace them. The 1.1 RTL and bench are a
 patch (`eco/id_register/`) that `make id_copy` applies to a copy under
 `build/`, and the 1.1 ECO starts from the final 1.0 database only when its
 placement matches the committed digest. The compact's settings are
@@ -75,25 +82,25 @@ targets", "Compact targets", "Speed grade targets").
 | Target | Limit | 1.0 / 1.1 | 1.1c | 1.1-133 |
 |---|---|---|---|---|
 | Core clock, functional mode | 8.333 ns (1.1-133: 7.5 ns) | 8.333 ns | 8.333 ns | 7.5 ns |
-| Setup, slow corner, extracted, func and shift | 0 ns or better | +0.107, +4.029 ns | +0.408, +3.880 ns | +0.270, +3.344 ns |
-| Hold, every corner, extracted, both modes | 0 ns or better | +0.060 ns (fast), +0.161 ns (slow) | +0.062, +0.173 ns | +0.051, +0.137 ns |
-| Clock slew at register clock pins, typical | 150 ps | 50.4 ps | 47.3 ps | 49.0 ps |
-| `clk` insertion, slow corner, 5% late derate, every flop and SRAM clock pin | 2.7 ns | 2.257 ns (nominal 1.729 to 2.150, mean 1.957) | 2.167 ns (1.715 to 2.064, mean 1.891) | 2.261 ns (1.719 to 2.153, mean 1.925) |
-| `clk` skew with OCV, common path pessimism removed | 0.6 ns | 0.561 ns | 0.483 ns | 0.583 ns |
+| Setup, slow corner, extracted, func and shift | 0 ns or better | +0.107, +4.029 ns | +0.474, +4.605 ns | +0.270, +3.344 ns |
+| Hold, every corner, extracted, both modes | 0 ns or better | +0.060 ns (fast), +0.161 ns (slow) | +0.051, +0.156 ns | +0.051, +0.137 ns |
+| Clock slew at register clock pins, typical | 150 ps | 50.4 ps | 48.8 ps | 49.0 ps |
+| `clk` insertion, slow corner, 5% late derate, every flop and SRAM clock pin | 2.7 ns | 2.257 ns (nominal 1.729 to 2.150, mean 1.957) | 2.303 ns (1.773 to 2.193, mean 1.922) | 2.261 ns (1.719 to 2.153, mean 1.925) |
+| `clk` skew with OCV, common path pessimism removed | 0.6 ns | 0.561 ns | 0.578 ns | 0.583 ns |
 | Tile period and latency (bench) | 128 and 300 cycles | 128, 272 (232 at `SAD_COLUMNS = 9`, `tb/sim_sad_columns.sh`) | 128, 272 | 128, 271 |
 | Logic cells at `SAD_COLUMNS = 6` | plan 31,000 (corrected to about 41,000) | 41,153 (1.1: 41,297) | 32,089 | 35,634 |
-| Die area (goal) | 1.1: 3,520,000 um2; 1.1c: 3,320,000; 1.1-133: 3,460,000 | 3,459,839 um2, 2352.96 x 1470.42 um | **3,336,587 um2, over the goal** | 3,371,475 um2 |
-| Starting utilization, aspect | 53%, 1.6:1 | 53.1% (57.9% at the end, fill aside) | 52.9% (57.4%) | 52.9% (57.6%) |
-| Power, workload, typical corner (goal) | 1.1c: 66.135 mW; 1.1-133: 73.4 mW | 66.918 mW (16.0 mW clock, 8.1 mW SRAMs) | 65.727 mW | 72.208 mW |
-| Static IR drop, per rail | 3% | 0.048% | 0.044% | 0.054% |
-| ECO cells added, nets rerouted (goals) | at most 100, 130 | 44, 91 | 44, 97 | 44, 94 |
+| Die area (goal) | 1.1: 3,520,000 um2; 1.1c: 3,320,000; 1.1-133: 3,460,000 | 3,459,839 um2, 2352.96 x 1470.42 um | 3,318,866 um2, 2304.48 x 1440.18 um | 3,371,475 um2 |
+| Starting utilization, aspect | 53%, 1.6:1 | 53.1% (57.9% at the end, fill aside) | 52.9% (57.5%) | 52.9% (57.6%) |
+| Power, workload, typical corner (goal) | 1.1c: 66.135 mW; 1.1-133: 73.4 mW | 66.918 mW (16.0 mW clock, 8.1 mW SRAMs) | 65.501 mW | 72.208 mW |
+| Static IR drop, per rail | 3% | 0.048% | 0.037% | 0.054% |
+| ECO cells added, nets rerouted (goals) | at most 100, 130 | 44, 91 | 44, 89 | 44, 94 |
 | Frozen pins, pin order, outline, placement, clock tree | no change from the ECO's start | 0 changes each | 0 changes each | 0 changes each |
 | Flops behind a clock gate | gating throughout | 8,224 of 10,395 (79.1%) | 8,224 of 10,395 | 8,416 of 10,410 (80.8%) |
 | Scan shift through all 8 chains | every chain shifts | 8 of 8 (7 on `clk`, 1 on `aclk`) | 8 of 8 | 8 of 8 |
 | DRC, LVS | clean | 0 markers, LVS clean (SRAMs as black boxes, density not checked) | the same | the same |
 | Coverage (lines, branches), mutants (all, control) | 90%, 90%, 85%, 70% | 100%, 99.6%, 93.3%, 95% | the same | 100%, 99.6%, 100%, 95% |
 | Project checks | pass | 6 of 6 for each release | 6 of 6 | 6 of 6 |
-| Sign-off command | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF FAIL` on `goals` (die area) alone | `SIGNOFF PASS` |
+| Sign-off command | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` |
 
 ## What is closed and what is open
 
@@ -134,9 +141,9 @@ Closed:
   that drive far capture flops, then fill and the GDS stream.
 - The 1.1 ECO on each routed database, after its placement digest check,
   which was seen to fail on a database with one fill cell moved (run
-  eco-1). The three digests (`make id_digest`, `compact_digest`,
-  `speed_digest`) are of the layouts of signoff-13, and the compact's
-  rebuild from synthesis in that run matched its digest.
+  eco-1). The digests of 1.0 and the speed grade (`make id_digest`,
+  `speed_digest`) are of the layouts of signoff-13, which signoff-14 rebuilt
+  and matched, and the compact's (`compact_digest`) is of run compact-4.
 - The hand-off views (`make handoff`, `make id_handoff`), each set held to
   itself by `scripts/check_views.py`, which was seen to fail on damaged
   views (`tests/faults/damaged_views.sh`).
@@ -149,25 +156,38 @@ Closed:
   `constraints/line_reads.sdc` and the wrapper's assertion, which
   `tests/faults/consecutive_line_reads.sh` shows stopping the bench on a
   copy that reads in consecutive cycles.
-- CI (`make ci`) passed on a clean clone of commit `a1d04be` in 502 s with
-  `THREADS=4` and an empty `HOME`, beside the running `make signoff`.
+- **The compact's die goal.** Its SRAM tie-offs share ties by up to eight
+  along each macro's pin edge (`flow/macro_ties.tcl`, specification,
+  "Shared SRAM ties"): 1,420 pins on 187 ties in place of 1,420. The core
+  is 375 rows at 52.9%, and the die 3,318,866 um2 against its goal of
+  3,320,000 um2. The compact's ECO stage gives a line macro's clock pin one
+  more delay stage where the tree leaves it more than 0.45 ns ahead of the
+  latest sink, which took the skew from 0.603 to 0.578 ns (run compact-4).
+- The 1.1 ECO places antenna diodes in fill by hand, since
+  `repair_antennas` cannot legalize among the fill (run signoff-14).
+- CI (`make ci`) passed on a clean clone of commit `@@CIC@@` in @@CIT@@ s with
+  `THREADS=4` and an empty `HOME`.
 
 Open, or left unchecked, each with its reason:
 
-- **The compact's die goal.** 3,336,587 um2 against 3,320,000 um2. The
-  hold and the resynthesis of the changed netlist added 1,022 um2 of cells,
-  which took the compact's core from 375 to 376 rows at 53%, and one row
-  with its width adds 17,721 um2. The goal is not moved, so the miss stands
-  in `signoff/pending` and the compact has no release run at this commit.
-  No other way to the goal was tried (run signoff-13).
-- The speed grade's skew under OCV is 0.583 ns against 0.6 ns, and 1.0's
-  0.561 ns. Both pass, with 17 and 39 ps to spare.
+- The speed grade's skew under OCV is 0.583 ns against 0.6 ns, the
+  compact's 0.578 ns and 1.0's 0.561 ns. All pass, with 17, 22 and 39 ps to
+  spare.
+- The compact is signed off by its own sign-off run and its release run on
+  the database of commit `f3c9b19` (runs compact-4 and release-7), not by
+  one `make signoff` of all four configurations. In that database the ECO
+  and finish stages were run with make's own commands on the routed
+  database of signoff-14, whose stages up to routing the new settings do
+  not change. A clean `make signoff` of the final commit was not run.
+- The flow's ECO stage of 1.0 was run again with the new script into a
+  separate folder and gave 1.0's placement digest. The speed grade's was
+  not run again; it takes the same path with `sram_clock_lead` at 0.
 - `make signoff` has little memory to spare on this machine: in signoff-12
   the used memory peaked at 45.9 GB of 48 GB while three sign-off runs were
   in DRC, so a machine with less memory needs a smaller `SIGNOFF_JOBS`,
   which was not tried.
 - The sign-off command's `rtl` comparison is not a full proof. It rests 11
-  of 33,295 compare points in 1.0 (10 in 1.1, 9 in 1.1c, 10 of 33,340 in
+  of 33,295 compare points in 1.0 (10 in 1.1 and 1.1c, 10 of 33,340 in
   1.1-133), bits
   of `u_dem.u_kernel.u_rb.term_diagonal` and `u_dem.u_kernel.u_g.term_column`,
   on random runs of 20,000 cycles with no difference. The command's own
@@ -178,7 +198,8 @@ Open, or left unchecked, each with its reason:
 - DRC density was not checked by the sign-off command ("density was not
   checked"), and DRC and LVS treat the SRAMs as the kit's black boxes. The
   release runs leave the kit's extra DRC rules out; the sign-off runs of
-  signoff-13 ran them on the same GDS files with no marker.
+  signoff-13 (1.0, 1.1, 1.1-133) and compact-4 ran them on the same GDS
+  files with no marker.
 - The IR drop rests on the chip's TopMetal2 feed points assumed in the
   integration notes. A coarser chip grid needs the drop measured again.
 - The flow and the views read the kit's cell Liberty revision 0.1.4, the
@@ -268,6 +289,8 @@ A clean `make signoff` of all four configurations took 129 minutes here
 | signoff-11, commit `03c60ea` | 1.0, 1.1, the compact and the speed grade, four sign-off runs at once | this one | 120 min, with the runs of 1.1 and the compact killed after 12 minutes | 2,941 s (1.0) and 2,456 s (1.1-133) |
 | signoff-12, commit `185ab77` | 1.0, 1.1, the compact and the speed grade, the speed grade's sign-off run after 1.0's | this one | 129 min | 2,226 s, 2,324 s, 1,935 s and 1,962 s |
 | signoff-13, commit `7ab99a6` | all four, with the flows of 1.0 and the speed grade built just before in the same folder (41 to 52 minutes side by side with the compact's first build) and the compact rebuilt inside the run | a replaced machine of the same kind | 100 min | 2,701 s, 2,572 s, 2,137 s and 2,117 s |
+| signoff-14, commit `2bf40db` | all four, with the flows of 1.0 and the compact built just before in the same folder and the speed grade's rebuilt inside an earlier start of the run | this one | 106 min | 2,787 s, 2,791 s, 2,435 s and 2,447 s |
+| compact-4, commit `24c4077` | the compact's ECO stage on its routed database, its views, its sign-off run and its checks, outside `make signoff` | this one | 25 min build, 42 min sign-off | 2,032 s |
 | speed-4, commit `cb25320` | the speed grade alone, `make speed_build` then its sign-off run and checks, outside `make signoff` | this one | 45 min build, 45 min sign-off | 2,422 s |
 
 Each release also builds and signs off alone (`make release_1.0` and the

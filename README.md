@@ -25,10 +25,11 @@ compact's picture comes from run compact-4, and the other two from
 signoff-13, whose layouts signoff-14 repeated exactly. The eight SRAMs are the large blocks along the edges
 and in the centre, and the vertical TopMetal1 straps carry the supply pins.
 
-**All four configurations are signed off.** Releases 1.0, 1.1 and 1.1-133
-are those of commit `7ab99a6` (runs signoff-13 and release-6). The compact
-derivative 1.1c is signed off and released at commit `f3c9b19` (runs
-compact-4 and release-7), with its die back under its goal. Every
+**Releases 1.0, 1.1 and 1.1-133 are signed off at commit `7ab99a6` (runs
+signoff-13 and release-6). The compact derivative 1.1c passes the sign-off
+command and all its project checks at commit `f3c9b19` (runs compact-4 and
+release-7), with its die back under its goal, but has not yet passed inside
+one `make signoff` of all four configurations.** Every
 configuration carries the AXI-alive hold of commit `61f075e`, which stops
 frame starts once an AXI reset alone has begun. Run signoff-14 ran `make
 signoff THREADS=8 SIGNOFF_ARGS=--record` at commit `2bf40db`, in a build
@@ -165,7 +166,7 @@ Closed:
   latest sink, which took the skew from 0.603 to 0.578 ns (run compact-4).
 - The 1.1 ECO places antenna diodes in fill by hand, since
   `repair_antennas` cannot legalize among the fill (run signoff-14).
-- CI (`make ci`) passed on a clean clone of commit `@@CIC@@` in @@CIT@@ s with
+- CI (`make ci`) passed on a clean clone of commit `30fe895` in 408 s with
   `THREADS=4` and an empty `HOME`.
 
 Open, or left unchecked, each with its reason:

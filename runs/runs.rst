@@ -56,4 +56,5 @@ release-6      7ab99a6  release    +0.270    0.000     +0.051   0         0    2
 signoff-14     2bf40db  sign-off   +0.270    0.000     +0.051   0         0    2286.2x1428.8  signoff-14
 compact-4      24c4077  dev sign   +0.474    0.000     +0.051   0         0    2268.0x1417.5  compact-4
 release-7      f3c9b19  release    +0.474    0.000     +0.051   0         0    2268.0x1417.5  release-7
+signoff-15     ac4e292  sign-off   +0.270    0.000     +0.051   0         0    2286.2x1428.8  signoff-15
 =============  =======  =========  ========  ========  =======  ========  ===  =============  ============

@@ -22,42 +22,28 @@ Metal2 to Metal5 and TopMetal1 of the final GDS of 1.0 (left, `make
 picture_routed`) and of the ECO databases of the compact (middle, `make
 compact_picture`) and of the speed grade (right, `make speed_picture`). The
 compact's picture comes from run compact-4, and the other two from
-signoff-13, whose layouts signoff-14 repeated exactly. The eight SRAMs are the large blocks along the edges
+signoff-13. Run signoff-15 repeated all three layouts. The eight SRAMs are the large blocks along the edges
 and in the centre, and the vertical TopMetal1 straps carry the supply pins.
 
-**Releases 1.0, 1.1 and 1.1-133 are signed off at commit `7ab99a6` (runs
-signoff-13 and release-6). The compact derivative 1.1c passes the sign-off
-command and all its project checks at commit `f3c9b19` (runs compact-4 and
-release-7), with its die back under its goal, but has not yet passed inside
-one `make signoff` of all four configurations.** Every
-configuration carries the AXI-alive hold of commit `61f075e`, which stops
-frame starts once an AXI reset alone has begun. Run signoff-14 ran `make
-signoff THREADS=8 SIGNOFF_ARGS=--record` at commit `2bf40db`, in a build
-whose flows had been built just before from the same inputs. It gave
-`SIGNOFF PASS` on 1.0, 1.1 and 1.1-133, whose placement digests and
-figures equalled those of signoff-13, and all their project checks passed.
-On the compact, whose SRAM ties are now shared, every item of the sign-off
-command passed, the die goal included (3,318,866 um2 against 3,320,000 um2),
-and the run failed only because the row of the goal's earlier miss still
-stood in `signoff/pending`. The project's clock check failed on that
-layout (skew 0.603 ns with OCV). The compact's ECO stage then gave the
-three line macros one more clock stage each, and on the new database its
-own sign-off run (with `--record`, outside `make signoff`) gave `SIGNOFF
-PASS`, its six project checks passed (skew 0.578 ns), and its release run
-gave `SIGNOFF PASS`. The compact is therefore signed off by runs on the
-database that `make` builds at `f3c9b19`, but not yet by one `make
-signoff` of all four configurations together. Every figure in this file
-comes from signoff-13 for 1.0, 1.1 and 1.1-133 and from run compact-4 for
-the compact, unless a row names another run. `runs/runs.rst` lists every run.
+**All four configurations are signed off.** Run signoff-15, one `make
+signoff THREADS=8 SIGNOFF_ARGS=--record` on a clean checkout of commit
+`ac4e292`, rebuilt every database from synthesis, gave `SIGNOFF PASS` on
+1.0, 1.1, 1.1c and 1.1-133, and passed all 24 project checks. Its layouts
+match the committed placement digests and repeat those of run signoff-13
+(1.0, 1.1 and 1.1-133) and run compact-4 (1.1c), from which every figure in
+this file comes unless a row names another run. The design and flow files
+have not changed since commit `f3c9b19`. Every configuration carries the
+AXI-alive hold of commit `61f075e`, which stops frame starts once an AXI
+reset alone has begun. `runs/runs.rst` lists every run.
 
 ## Releases
 
 | Release | Commit | Runs | Contents |
 |---|---|---|---|
-| 1.0 | `7ab99a6` | signoff-13, release-6 | the engine; 0x030 reads 0 |
-| 1.1 | `7ab99a6` | signoff-13, release-6 | 1.0 with the `ID` register (0x030 reads 0x5254_0101), 60 cells added by ECO on the 1.0 database, release bits set in metal |
-| 1.1c | `f3c9b19` | signoff-14, compact-4, release-7 | the function of 1.1 on a 2304.48 x 1440.18 um die: reset ties and SRAM tie-offs shared by up to eight pins, `&nf` mapping, rows in front of every SRAM pin, clock delay chains of `sg13g2_buf_2`, the 1.1 ECO on its routed database |
-| 1.1-133 | `7ab99a6` | signoff-13, release-6 | the function of 1.1 with `clk` at 7.5 ns on a 2322.72 x 1451.52 um die: two-cycle reads of the line store (`eco/speed/speed.patch`), 1.1c's mapping with the late cones mapped for delay, SRAM capture flops at the pins, the 1.1 ECO on its routed database |
+| 1.0 | `7ab99a6` | signoff-13, release-6, signoff-15 | the engine; 0x030 reads 0 |
+| 1.1 | `7ab99a6` | signoff-13, release-6, signoff-15 | 1.0 with the `ID` register (0x030 reads 0x5254_0101), 60 cells added by ECO on the 1.0 database, release bits set in metal |
+| 1.1c | `f3c9b19` | compact-4, release-7, signoff-15 | the function of 1.1 on a 2304.48 x 1440.18 um die: reset ties and SRAM tie-offs shared by up to eight pins, `&nf` mapping, rows in front of every SRAM pin, clock delay chains of `sg13g2_buf_2`, the 1.1 ECO on its routed database |
+| 1.1-133 | `7ab99a6` | signoff-13, release-6, signoff-15 | the function of 1.1 with `clk` at 7.5 ns on a 2322.72 x 1451.52 um die: two-cycle reads of the line store (`eco/speed/speed.patch`), 1.1c's mapping with the late cones mapped for delay, SRAM capture flops at the pins, the 1.1 ECO on its routed database |
 
 The layouts released before the AXI-alive hold (1.0 at `fa12ca8`, 1.1 at
 `88dfec2`, 1.1c at `3a529d2` and 1.1-133 at `03c60ea`) start frames after
@@ -143,8 +129,9 @@ Closed:
 - The 1.1 ECO on each routed database, after its placement digest check,
   which was seen to fail on a database with one fill cell moved (run
   eco-1). The digests of 1.0 and the speed grade (`make id_digest`,
-  `speed_digest`) are of the layouts of signoff-13, which signoff-14 rebuilt
-  and matched, and the compact's (`compact_digest`) is of run compact-4.
+  `speed_digest`) are of the layouts of signoff-13, and the compact's
+  (`compact_digest`) is of run compact-4. Run signoff-15 rebuilt all three
+  from a clean checkout and matched them.
 - The hand-off views (`make handoff`, `make id_handoff`), each set held to
   itself by `scripts/check_views.py`, which was seen to fail on damaged
   views (`tests/faults/damaged_views.sh`).
@@ -174,19 +161,14 @@ Open, or left unchecked, each with its reason:
 - The speed grade's skew under OCV is 0.583 ns against 0.6 ns, the
   compact's 0.578 ns and 1.0's 0.561 ns. All pass, with 17, 22 and 39 ps to
   spare.
-- The compact is signed off by its own sign-off run and its release run on
-  the database of commit `f3c9b19` (runs compact-4 and release-7), not by
-  one `make signoff` of all four configurations. In that database the ECO
-  and finish stages were run with make's own commands on the routed
-  database of signoff-14, whose stages up to routing the new settings do
-  not change. A clean `make signoff` of the final commit was not run.
-- The flow's ECO stage of 1.0 was run again with the new script into a
-  separate folder and gave 1.0's placement digest. The speed grade's was
-  not run again; it takes the same path with `sram_clock_lead` at 0.
-- `make signoff` has little memory to spare on this machine: in signoff-12
-  the used memory peaked at 45.9 GB of 48 GB while three sign-off runs were
-  in DRC, so a machine with less memory needs a smaller `SIGNOFF_JOBS`,
+- `make signoff` has little memory to spare on this machine: in signoff-15
+  the used memory peaked at 45.8 GB of 48 GB with three sign-off runs side
+  by side, so a machine with less memory needs a smaller `SIGNOFF_JOBS`,
   which was not tried.
+- In signoff-15 the clone lay where the sign-off command finds no locked
+  set beside it, so its `lock` item read not applicable. `signoff run ...
+  --only lock` of the same commit in the project's checkout passed on all
+  four configurations.
 - The sign-off command's `rtl` comparison is not a full proof. It rests 11
   of 33,295 compare points in 1.0 (10 in 1.1 and 1.1c, 10 of 33,340 in
   1.1-133), bits
@@ -277,8 +259,8 @@ off 1.0 while it builds the 1.1 ECO, then signs off 1.1 and the compact,
 and the speed grade once 1.0's run has ended, so that at most three
 sign-off runs of five jobs each (`SIGNOFF_JOBS`) share the machine.
 
-A clean `make signoff` of all four configurations took 129 minutes here
-(signoff-12). Other runs:
+A clean `make signoff` of all four configurations took 165 minutes here
+(signoff-15). Other runs:
 
 | Run | Scope | Machine | Time | DRC of one run |
 |---|---|---|---|---|
@@ -292,20 +274,21 @@ A clean `make signoff` of all four configurations took 129 minutes here
 | signoff-13, commit `7ab99a6` | all four, with the flows of 1.0 and the speed grade built just before in the same folder (41 to 52 minutes side by side with the compact's first build) and the compact rebuilt inside the run | a replaced machine of the same kind | 100 min | 2,701 s, 2,572 s, 2,137 s and 2,117 s |
 | signoff-14, commit `2bf40db` | all four, with the flows of 1.0 and the compact built just before in the same folder and the speed grade's rebuilt inside an earlier start of the run | this one | 106 min | 2,787 s, 2,791 s, 2,435 s and 2,447 s |
 | compact-4, commit `24c4077` | the compact's ECO stage on its routed database, its views, its sign-off run and its checks, outside `make signoff` | this one | 25 min build, 42 min sign-off | 2,032 s |
+| signoff-15, commit `ac4e292` | all four from a clean checkout, the speed grade's sign-off run after 1.0's | this one | 165 min | 2,591 s, 2,757 s, 2,243 s and 2,696 s |
 | speed-4, commit `cb25320` | the speed grade alone, `make speed_build` then its sign-off run and checks, outside `make signoff` | this one | 45 min build, 45 min sign-off | 2,422 s |
 
 Each release also builds and signs off alone (`make release_1.0` and the
 others). Alone on this machine 1.0 took 98 minutes (signoff-6), and the
 speed grade about 95 minutes with its checks (speed-4). 1.1 and the compact
 were not run alone: each needs the 45-minute sign-off run after its build,
-and 1.1 first needs the 1.0 database. In signoff-12 the three flows ended
-40 to 46 minutes in, the sign-off runs of 1.0, 1.1 and the compact 83 to
-92 minutes in, the speed grade's at 116 minutes, and the project checks
-took the last 13 minutes.
+and 1.1 first needs the 1.0 database. In signoff-15 the three flows ended
+56 to 58 minutes in, the sign-off runs of 1.0, 1.1 and the compact 101 to
+112 minutes in, the speed grade's at 147 minutes, and the project checks
+took the last 18 minutes.
 
 Each sign-off run spends most of its time in DRC, and the runs overlap.
-Scaled by the ratio of the two 1.0 runs (2.24), signoff-12 would take the
-slower machine about 4 hours 50 minutes for all four, which is an estimate
+Scaled by the ratio of the two 1.0 runs (2.24), signoff-15 would take the
+slower machine about 6 hours 10 minutes for all four, which is an estimate
 and was not run; a release run (release-3 and release-4, 16 and 22 minutes
 here) follows on the same database. `--record` and `--release` can't be given in one run, so a release
 is a second `signoff run ... --release` on the same database.

@@ -153,7 +153,7 @@ Closed:
   latest sink, which took the skew from 0.603 to 0.578 ns (run compact-4).
 - The 1.1 ECO places antenna diodes in fill by hand, since
   `repair_antennas` cannot legalize among the fill (run signoff-14).
-- CI (`make ci`) passed on a clean clone of commit `30fe895` in 408 s with
+- CI (`make ci`) passed on a clean clone of commit `63342ca` in 410 s with
   `THREADS=4` and an empty `HOME`.
 
 Open, or left unchecked, each with its reason:

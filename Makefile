@@ -42,9 +42,9 @@ $(eval $(call stamp,pdn,flow/pdn.tcl $(SETTINGS)))
 $(eval $(call stamp,slices,flow/slices.tcl flow/sram_capture.tcl $(SETTINGS)))
 $(eval $(call stamp,place,flow/place.tcl flow/reset_ties.tcl flow/macro_ties.tcl $(SETTINGS) $(SDC)))
 $(eval $(call stamp,cts,flow/cts.tcl flow/sram_branches.tcl $(SETTINGS) $(SDC)))
-$(eval $(call stamp,grt,flow/grt.tcl flow/sram_branches.tcl $(SETTINGS) $(SDC)))
+$(eval $(call stamp,grt,flow/grt.tcl flow/sram_branches.tcl flow/macro_diodes.tcl $(SETTINGS) $(SDC)))
 $(eval $(call stamp,route,flow/drt.tcl $(SETTINGS) $(SDC)))
-$(eval $(call stamp,eco,flow/eco.tcl flow/eco_parasitics.tcl flow/sram_branches.tcl flow/sram_outputs.tcl $(SETTINGS) $(SDC)))
+$(eval $(call stamp,eco,flow/eco.tcl flow/eco_parasitics.tcl flow/sram_branches.tcl flow/sram_outputs.tcl flow/macro_diodes.tcl $(SETTINGS) $(SDC)))
 $(eval $(call stamp,finish,flow/finish.tcl $(SETTINGS) $(SDC)))
 $(eval $(call stamp,handoff,flow/handoff.tcl $(SETTINGS) $(SDC)))
 
@@ -203,7 +203,7 @@ sources: $(FLOW_DIR)/final/$(DESIGN).odb
 LIBERTY_SLOW = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                $(foreach size,512x64 256x48 64x64 256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
 
-.PHONY: port_check scan_shift reset_check utilization
+.PHONY: port_check scan_shift reset_check utilization antenna_gds
 
 port_check: $(FLOW_DIR)/synth/$(DESIGN).v
 	python3 scripts/port_registers.py $< $(LIBERTY_SLOW)
@@ -217,6 +217,10 @@ reset_check:
 utilization: $(FLOW_DIR)/final/$(DESIGN).odb
 	CHECK_DB=$(FLOW_DIR)/place/$(DESIGN).odb $(OPENROAD_RUN) scripts/check_floorplan.tcl
 	CHECK_DB=$< $(OPENROAD_RUN) scripts/utilization.tcl
+
+# Antenna ratios on the GDS, with the SRAMs' own wiring and gates
+antenna_gds: $(FLOW_DIR)/final/$(DESIGN).gds
+	bash scripts/antenna_gds.sh $< $(FLOW_DIR)/checks/antenna_gds
 
 # RELEASE 1.1: ID REGISTER
 # The patch goes on a copy of the RTL and bench, and the copy's synthesis is
@@ -309,7 +313,7 @@ $(ID_HANDOFF)_shift.sdc: $(ID_HANDOFF)_slow.lib
 	FLOW_DIR=$(ID_FLOW) CORNER=slow MODE=shift $(OPENROAD_RUN) -log $(@D)/shift.log flow/handoff.tcl
 
 # The project's checks on the ECO database, under keys of their own.
-.PHONY: id_port_check id_scan_shift id_reset_check id_clock_check id_slice_check id_utilization
+.PHONY: id_port_check id_scan_shift id_reset_check id_clock_check id_slice_check id_utilization id_antenna_gds
 
 id_port_check: $(ID_FLOW)/synth/$(DESIGN).v
 	python3 scripts/port_registers.py $< $(LIBERTY_SLOW)
@@ -328,6 +332,9 @@ id_slice_check: $(ID_FLOW)/final/$(DESIGN).odb
 
 id_utilization: $(ID_FLOW)/final/$(DESIGN).odb
 	CHECK_DB=$< $(OPENROAD_RUN) scripts/utilization.tcl
+
+id_antenna_gds: $(ID_FLOW)/final/$(DESIGN).gds
+	bash scripts/antenna_gds.sh $< $(ID_FLOW)/checks/antenna_gds
 
 ID_PICTURE ?= doc/images/rana_tnr_id_routed.png
 
@@ -458,11 +465,12 @@ speed_utilization:
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 5
 RELEASE_CHECKS = port_registers:port_check scan_shift:scan_shift reset_four_state:reset_check \
-                 clock_insertion:clock_check slice_map:slice_check utilization:utilization
+                 clock_insertion:clock_check slice_map:slice_check utilization:utilization antenna_gds:antenna_gds
 ID_CHECKS      = id_port_registers:id_port_check id_scan_shift:id_scan_shift id_reset_four_state:id_reset_check \
-                 id_clock_insertion:id_clock_check id_slice_map:id_slice_check id_utilization:id_utilization
+                 id_clock_insertion:id_clock_check id_slice_map:id_slice_check id_utilization:id_utilization \
+                 id_antenna_gds:id_antenna_gds
 DERIVED_CHECKS = port_registers:id_port_check scan_shift:id_scan_shift reset_four_state:id_reset_check \
-                 clock_insertion:id_clock_check slice_map:id_slice_check
+                 clock_insertion:id_clock_check slice_map:id_slice_check antenna_gds:id_antenna_gds
 
 # run_checks PAIRS, MAKE, KEY PREFIX: each check's log goes to build/checks/PREFIXtarget.log
 define run_checks
@@ -567,10 +575,15 @@ signoff: id_copy speed_copy
 	  test -f build/checks/$$run.log && cat build/checks/$$run.log; \
 	  test "$$(cat build/checks/$$run.status 2>/dev/null)" = 0 || status=1; \
 	done; \
-	$(MAKE) --no-print-directory checks_1.0 || status=1; \
-	$(MAKE) --no-print-directory checks_1.1 || status=1; \
-	$(MAKE) --no-print-directory checks_1.1c || status=1; \
-	$(MAKE) --no-print-directory checks_1.1-133 || status=1; \
+	for set in 1.0 1.1 1.1c 1.1-133; do \
+	  ($(MAKE) --no-print-directory checks_$$set > build/checks/checks_$$set.log 2>&1; \
+	    echo $$? > build/checks/checks_$$set.status) & \
+	done; \
+	wait; \
+	for set in 1.0 1.1 1.1c 1.1-133; do \
+	  cat build/checks/checks_$$set.log; \
+	  test "$$(cat build/checks/checks_$$set.status)" = 0 || status=1; \
+	done; \
 	exit $$status
 
 # METAL-ONLY TRIAL

@@ -54,6 +54,8 @@ source [file join [file dirname [info script]] sram_outputs.tcl]
 set slice_masters [slice_masters]
 repair_timing -hold -hold_margin 0.06
 restore_slice_masters $slice_masters
+source [file join [file dirname [info script]] macro_diodes.tcl]
+macro_diodes
 
 set touched {}
 foreach inst [$block getInsts] {

@@ -90,6 +90,60 @@ puts "ECO [expr {[llength [$block getInsts]] - [dict size $masters]}] cells adde
 global_route -end_incremental
 detailed_route -output_drc $flow_dir/eco/drc.rpt -verbose 1
 
+# ANTENNAS NEAR THE LIMIT
+# check_antennas leaves out the Metal1 inside the cells, which the kit's rules
+# count, and passed a net at 199.99 that measured 200.7 on the GDS. Every gate
+# pin above 90% of a cumulative limit gets a diode beside it, and its net is
+# routed again.
+check_antennas -verbose -report_file $flow_dir/eco/antenna_ratios.rpt
+set near {}
+set report [open $flow_dir/eco/antenna_ratios.rpt]
+while {[gets $report line] >= 0} {
+  if {[regexp {^  Pin:\s+(\S+)} $line -> pin_name]} continue
+  if {[regexp {Cumulative area ratio:\s+([0-9.]+)} $line -> ratio]} continue
+  if {[regexp {Required ratio:\s+([0-9.]+) \(Cumulative area\)} $line -> required]} {
+    if {$required > 0 && $ratio > 0.9 * $required} {
+      dict set near $pin_name 1
+    }
+  }
+}
+close $report
+
+if {[dict size $near]} {
+  global_route -start_incremental
+  set nets {}
+  set added {}
+  foreach pin_name [dict keys $near] {
+    set split [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+    lassign [$iterm getAvgXY] found x y
+    dict set added [add_diode [$iterm getNet] $x $y] 1
+    dict set nets [[$iterm getNet] getName] [$iterm getNet]
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $added $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_connect
+  global_route -end_incremental
+  detailed_route -output_drc $flow_dir/eco/drc.rpt -verbose 1
+}
+puts "ECO [dict size $near] gate pins above 90% of an antenna limit, one diode each"
+
 # ANTENNAS
 if {[check_antennas]} {
   repair_antennas sg13g2_antennanp

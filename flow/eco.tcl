@@ -54,8 +54,10 @@ source [file join [file dirname [info script]] sram_outputs.tcl]
 set slice_masters [slice_masters]
 repair_timing -hold -hold_margin 0.06
 restore_slice_masters $slice_masters
-source [file join [file dirname [info script]] macro_diodes.tcl]
-macro_diodes
+if {$macro_diodes} {
+  source [file join [file dirname [info script]] macro_diodes.tcl]
+  macro_diodes
+}
 
 set touched {}
 foreach inst [$block getInsts] {
@@ -95,19 +97,21 @@ detailed_route -output_drc $flow_dir/eco/drc.rpt -verbose 1
 # count, and passed a net at 199.99 that measured 200.7 on the GDS. Every gate
 # pin above 90% of a cumulative limit gets a diode beside it, and its net is
 # routed again.
-check_antennas -verbose -report_file $flow_dir/eco/antenna_ratios.rpt
 set near {}
-set report [open $flow_dir/eco/antenna_ratios.rpt]
-while {[gets $report line] >= 0} {
-  if {[regexp {^  Pin:\s+(\S+)} $line -> pin_name]} continue
-  if {[regexp {Cumulative area ratio:\s+([0-9.]+)} $line -> ratio]} continue
-  if {[regexp {Required ratio:\s+([0-9.]+) \(Cumulative area\)} $line -> required]} {
-    if {$required > 0 && $ratio > 0.9 * $required} {
-      dict set near $pin_name 1
+if {$macro_diodes} {
+  check_antennas -verbose -report_file $flow_dir/eco/antenna_ratios.rpt
+  set report [open $flow_dir/eco/antenna_ratios.rpt]
+  while {[gets $report line] >= 0} {
+    if {[regexp {^  Pin:\s+(\S+)} $line -> pin_name]} continue
+    if {[regexp {Cumulative area ratio:\s+([0-9.]+)} $line -> ratio]} continue
+    if {[regexp {Required ratio:\s+([0-9.]+) \(Cumulative area\)} $line -> required]} {
+      if {$required > 0 && $ratio > 0.9 * $required} {
+        dict set near $pin_name 1
+      }
     }
   }
+  close $report
 }
-close $report
 
 if {[dict size $near]} {
   global_route -start_incremental

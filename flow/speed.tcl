@@ -48,6 +48,3 @@ set reset_pins_per_tie 8
 set reset_tie_reach    80.0
 set reset_tie_band     40.0
 set reset_tie_share    7.0
-
-# Diodes at the SRAMs, since every pin faces a row
-set macro_diodes 1

@@ -456,8 +456,10 @@ speed_utilization:
 # is signed off once 1.0's run has ended, because four runs at once took
 # more than the machine's 48 GB and two were killed (run signoff-11).
 # The project's checks run on every database under their keys in
-# signoff/pending. Every step runs whatever the one before gave, and the
-# target fails at the end if any of them failed.
+# signoff/pending, the four sets side by side once the sign-off runs have
+# ended, because the antenna check on each GDS takes about 20 minutes. Every
+# step runs whatever the one before gave, and the target fails at the end if
+# any of them failed.
 .PHONY: signoff release_1.0 release_1.1 release_1.1c release_1.1-133 checks_1.0 checks_1.1 checks_1.1c checks_1.1-133
 
 # SIGNOFF_ARGS=--record writes every run's figures to runs/signoff.csv, after

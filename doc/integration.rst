@@ -296,7 +296,7 @@ The compact derivative, ``rana_tnr-compact``, has the function of release
 1.1 on a smaller outline. Its RTL and testbench are those of 1.1, and ``ID``
 at 0x030 reads 0x5254_0101, so software sees release 1.1 and uses its
 programming model. The release bits stay programmable in metal as in 1.1.
-The figures of this section come from run compact-4 (commit ``f3c9b19``),
+The figures of this section come from run signoff-16 (commit ``af89495``),
 and ``make compact_build`` writes the views into
 ``build/compact/id_register/flow/handoff/``. ``make compact_compare`` prints
 how they differ from those of 1.1.
@@ -326,25 +326,27 @@ LEF            outline 2304.48 x 1440.18 um (3.32 mm2) in place of 2352.96 x
 feed points    784 VDD and 798 VSS crossings, 56 and 57 TopMetal1 straps
                with 14 chip straps of each net, in place of 870 and 812 of
                58 straps with 15 and 14
-GDS, netlists  a new layout: 44,401 placed cells, 9,160 reset pins on 1,264
+GDS, netlists  a new layout: 45,394 placed cells, 9,160 reset pins on 1,264
                shared ties, 1,420 SRAM pins at a constant on 187 ties, one
-               more clock stage ahead of each line macro, and the ECO's 60
-               cells as in 1.1 with one antenna diode
-Liberty        the same pins and arcs with new values. 703 of the 1,170 slow
-               tables move by more than 20 ps, the most 1,178 ps (hold of
-               ``ref_data[47]``)
+               more clock stage ahead of each line macro, 990 antenna
+               diodes at the SRAM pins, at the gates on SRAM outputs and at
+               gates near their antenna limit, and the ECO's 60 cells as in
+               1.1
+Liberty        the same pins and arcs with new values. 690 of the 1,170 slow
+               tables move by more than 20 ps, the most 1,175 ps (hold of
+               ``ref_data[41]``)
 SPEF           new parasitics for every net
 SDC            the same constraints
 slice map      the same registers, on new sites
 =============  ===============================================================
 
 The Liberty models must replace 1.1's, because the port timing moves. At the
-slow corner the worst DMA output (``ref_ready``) leaves 3.070 ns after the
+slow corner the worst DMA output (``ref_ready``) leaves 3.048 ns after the
 clock edge at the pin, where 1.1's worst (``cur_ready``) takes 3.182 ns,
-and meets its 3.3 ns budget with 1.713 ns to spare. At the fast corner the
-DMA inputs must be held 0.578 ns after the clock edge at the pin
+and meets its 3.3 ns budget with 1.735 ns to spare. At the fast corner the
+DMA inputs must be held 0.583 ns after the clock edge at the pin
 (``ref_data[18]``), where 1.1 asks 0.525 ns (``cur_valid``), and
-``scan_in[1]`` 0.418 ns, where 1.1's worst scan input asks 0.420 ns. The
+``scan_in[1]`` 0.422 ns, where 1.1's worst scan input asks 0.420 ns. The
 port timing summaries in the hand-off folder give every port group at each
 corner.
 
@@ -356,17 +358,18 @@ for 1.0 on the ECO database (``make compact_build`` then the
 Clock      Corner  Min (ns)  Mean (ns)  Max (ns)  Insertion  Skew
                                                   (ns)       (ns)
 =========  ======  ========  =========  ========  =========  ========
-``clk``    slow    1.773     1.922      2.193     2.303      0.578
-``clk``    fast    0.839     0.917      1.046     1.099      0.291
-``aclk``   slow    0.683     0.934      0.995
-``aclk``   fast    0.309     0.426      0.452
+``clk``    slow    1.773     1.926      2.205     2.315      0.591
+``clk``    fast    0.838     0.918      1.064     1.117      0.308
+``aclk``   slow    0.685     0.936      0.994
+``aclk``   fast    0.309     0.426      0.454
 =========  ======  ========  =========  ========  =========  ========
 
-At the slow corner the mean ``clk`` insertion is 0.035 ns earlier than in
-1.1 (1.957 ns) and the skew 0.017 ns larger. The compact's static IR drop
-is 0.037% (0.45 mV at most) at the same feed pattern, and its workload power
-65.5 mW (14.7 mW clock, 8.1 mW SRAMs), 1.42 mW below 1.1's, since its clock
-delay chains use ``sg13g2_buf_2`` (specification, "Compact flow").
+At the slow corner the mean ``clk`` insertion is 0.031 ns earlier than in
+1.1 (1.957 ns) and the skew 0.030 ns larger, 9 ps inside its limit. The
+compact's static IR drop is 0.038% (0.45 mV at most) at the same feed
+pattern, and its workload power 65.5 mW (14.7 mW clock, 8.1 mW SRAMs),
+1.38 mW below 1.1's, since its clock delay chains use ``sg13g2_buf_2``
+(specification, "Compact flow").
 
 .. include:: pin_map_compact.rst
 
@@ -413,9 +416,11 @@ feed points    798 VDD and 798 VSS crossings, 57 TopMetal1 straps of each
                net with 14 chip straps of each, where the compact has 784
                and 798
 GDS, netlists  a new layout, with the line store read in two cycles and the
-               SRAM capture flops at the SRAM pins
-Liberty        the same pins and arcs with new values. 674 of the 1,170
+               SRAM capture flops at the SRAM pins, and without the
+               compact's antenna diodes
+Liberty        the same pins and arcs with new values. 682 of the 1,170
                slow tables move by more than 20 ps against the compact's
+               (signoff-16)
 SPEF           new parasitics for every net
 SDC            the same constraints at 7.5 ns, with a multicycle path of two
                from the three line macros to their capture flops
@@ -425,9 +430,9 @@ slice map      the same registers, on new sites
 
 The chip must take the speed grade's own Liberty and SDC. At the slow
 corner the worst DMA output (``cur_ready``) leaves 3.166 ns after the clock
-edge at the block's pin, against the compact's 3.070 ns (``ref_ready``). At
+edge at the block's pin, against the compact's 3.048 ns (``ref_ready``). At
 the fast corner the DMA inputs must be held 0.536 ns after the clock edge at
-the pin (``ref_data[39]``), where the compact asks 0.578 ns and 1.1
+the pin (``ref_data[39]``), where the compact asks 0.583 ns and 1.1
 0.525 ns, and the scan inputs 0.482 ns (``scan_in[2]``). The port timing
 summaries in the hand-off folder give every port group at each corner.
 
@@ -445,8 +450,8 @@ Clock      Corner  Min (ns)  Mean (ns)  Max (ns)  Insertion  Skew
 ``aclk``   fast    0.318     0.437      0.471
 =========  ======  ========  =========  ========  =========  ========
 
-The mean ``clk`` insertion lies between the compact's (1.922 ns) and 1.1's
-(1.957 ns), 0.003 ns later than the compact's. Of the 10,410 flops, 8,416
+The mean ``clk`` insertion lies between the compact's (1.926 ns) and 1.1's
+(1.957 ns), 0.001 ns earlier than the compact's. Of the 10,410 flops, 8,416
 (80.8%) sit behind a clock gate.
 
 .. include:: pin_map_133.rst

@@ -658,6 +658,57 @@ address and data pins and one on each of the 24 control pins give 996 cells.
 At 16.33 um2 a cell that is about 16,300 um2, and 8,300 um2 if one cell a pin
 turns out to be enough.
 
+SRAM antenna diodes
+~~~~~~~~~~~~~~~~~~~
+
+The SRAM LEF gives each input pin one gate of 0.20085 um2 and the macro's
+own metal on Metal2 only, and each output a driver diffusion on Metal2.
+``check_antennas`` therefore misses the macro's wiring on the other layers
+and the layer through which the macro's output driver really joins its pin.
+On Metal2 alone an address pin already stands at a ratio of up to 70
+(``A_ADDR[5]``, 13.93 um2), 35% of the technology LEF's cumulative limit
+of 200.
+
+The final GDS is measured with the kit's antenna deck changed so that a
+diode or a driver protects a gate only from the metal that joins it to the
+gate (``make antenna_gds`` and ``id_antenna_gds``, about 19 minutes each).
+Any ratio above 200 fails the check.
+
+In the compact (``macro_diodes``), the flow puts an
+``sg13g2_antennanp`` beside every SRAM input that logic drives and beside
+every gate that an SRAM output drives (``flow/macro_diodes.tcl``). Global
+routing adds them after its timing repair and legalizes them with the
+repair cells, so that the router joins each one to its pin on the lowest
+metal it can. An input's diode is aimed at the first row beyond the 40 um
+pin halo, and a gate's at the gate itself, 518 and 408 diodes. The ECO stage adds a diode wherever none lies within 60 um
+of an SRAM input or within 15 um of a gate on an SRAM output. That covers
+the stage's own output buffers, clock stages and hold cells, and the
+diodes that legalization put farther away.
+
+A pin held at a constant gets no diode, because its tie is a driver of its
+own. In the compact every SRAM pin faces a row, and the tie lies in front
+of it.
+
+``check_antennas`` also leaves out the Metal1 inside the cells, up to 2.4 of
+ratio on a flop's input. It passed a net at 199.99 that the GDS measured at
+200.7. After its detailed routing the compact's ECO stage therefore
+reads every gate pin's cumulative ratios from ``check_antennas -verbose``,
+puts a diode beside each pin above 90% of a limit, and routes those nets
+again.
+
+Releases 1.0, 1.1 and 1.1-133 keep their layouts and do not meet the
+limit on the GDS. 1.0 and 1.1 have four gates under the address pins of
+``u_luma`` and ``u_line2`` at 202.7 to 255.6, and the speed grade a gate
+inside ``u_vec`` at 233.0 and two more just over 200. With the diodes
+both had no marker, but both failed sign-off. In 1.0, 70 pins of
+``u_ref0`` and 102 of ``u_line2`` face channels without rows, and the
+diodes of those pins and of the gates beyond them were legalized up to
+317 um away. The extra wire took eight SRAM outputs over their 64 fF limit
+(82.6 fF at most), and the changed routes left one setup path at
+-0.083 ns. In the speed grade the read enable of ``u_line1``, driven by a
+``sg13g2_nor3_1``, reached 0.651 ns of slew against 0.595 ns with two
+diodes beside it.
+
 Reset lengths
 -------------
 

@@ -16,19 +16,19 @@ rana_tnr,timed_endpoints,45572
 rana_tnr,wire_length_um,3.28756e+06
 rana_tnr-compact,bench_tile_cycles,128
 rana_tnr-compact,bench_tile_latency,272
-rana_tnr-compact,cell_area_um2,1.0858e+06
+rana_tnr-compact,cell_area_um2,1.09134e+06
 rana_tnr-compact,core_area_um2,3.21489e+06
 rana_tnr-compact,die_area_um2,3.31887e+06
 rana_tnr-compact,excepted_endpoints,3278
 rana_tnr-compact,exceptions,8
-rana_tnr-compact,hold_slack_ns,0.051448
+rana_tnr-compact,hold_slack_ns,0.04334
 rana_tnr-compact,max_delays_ns,8.333
 rana_tnr-compact,period_ns,8.333
-rana_tnr-compact,power_mw,65.5006
-rana_tnr-compact,setup_slack_ns,0.474004
+rana_tnr-compact,power_mw,65.5395
+rana_tnr-compact,setup_slack_ns,0.397947
 rana_tnr-compact,synth_cells,53904
 rana_tnr-compact,timed_endpoints,45572
-rana_tnr-compact,wire_length_um,3.04178e+06
+rana_tnr-compact,wire_length_um,3.04694e+06
 rana_tnr-id,bench_tile_cycles,128
 rana_tnr-id,bench_tile_latency,272
 rana_tnr-id,cell_area_um2,1.1791e+06

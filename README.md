@@ -21,33 +21,49 @@ speed grade (1.1-133) implements release 1.1 with the core clock at 7.5 ns
 Metal2 to Metal5 and TopMetal1 of the final GDS of 1.0 (left, `make
 picture_routed`) and of the ECO databases of the compact (middle, `make
 compact_picture`) and of the speed grade (right, `make speed_picture`). The
-compact's picture comes from run compact-4, and the other two from
-signoff-13. Run signoff-15 repeated all three layouts. The eight SRAMs are the large blocks along the edges
-and in the centre, and the vertical TopMetal1 straps carry the supply pins.
+compact's picture comes from run signoff-16, and the other two from
+signoff-13, whose layouts runs signoff-15 and signoff-16 repeated. The
+eight SRAMs are the large blocks along the edges and in the centre, and the
+vertical TopMetal1 straps carry the supply pins.
 
-**All four configurations are signed off.** Run signoff-15, one `make
-signoff THREADS=8 SIGNOFF_ARGS=--record` on a clean checkout of commit
-`ac4e292`, rebuilt every database from synthesis, gave `SIGNOFF PASS` on
-1.0, 1.1, 1.1c and 1.1-133, and passed all 24 project checks. Its layouts
-match the committed placement digests and repeat those of run signoff-13
-(1.0, 1.1 and 1.1-133) and run compact-4 (1.1c), from which every figure in
-this file comes unless a row names another run. The design and flow files
-have not changed since commit `f3c9b19`. Every configuration carries the
-AXI-alive hold of commit `61f075e`, which stops frame starts once an AXI
-reset alone has begun. `runs/runs.rst` lists every run.
+**All four configurations pass the sign-off command, but only the compact
+meets the antenna limit on its GDS.** The project's antenna check on the
+GDS, which counts the SRAMs' own wiring and gates and lets a diode or
+driver protect a gate only from the metal that joins it (`make
+antenna_gds`), finds gates above the cumulative ratio of 200, most of
+them inside SRAMs under their address pins, in the layouts of 1.0 and 1.1
+(255.6 at most) and of the speed grade (233.0 at most). The compact now has
+antenna diodes at its SRAMs and passes it; its earlier layout was not
+measured. With the same diodes, 1.0 and the speed grade had clean GDS but failed
+the sign-off command, so they keep their released layouts, and their
+misses stand in `signoff/pending` (specification, "SRAM antenna diodes";
+run antenna-1).
+
+Run signoff-16 signed off the compact's new layout (commit `af89495`, whose
+commands for the compact are those of `c5e35df`) and the released layouts
+of 1.0, 1.1 and 1.1-133 again at commit `c5e35df`, in build folders that
+began empty this session. It was not one clean `make signoff`, and the
+record says how its parts were built. Every figure in this file comes from
+run signoff-13 (1.0, 1.1 and 1.1-133) or signoff-16 (1.1c) unless a row
+names another run. Every configuration carries the AXI-alive hold of commit
+`61f075e`, which stops frame starts once an AXI reset alone has begun.
+`runs/runs.rst` lists every run.
 
 ## Releases
 
 | Release | Commit | Runs | Contents |
 |---|---|---|---|
-| 1.0 | `7ab99a6` | signoff-13, release-6, signoff-15 | the engine; 0x030 reads 0 |
-| 1.1 | `7ab99a6` | signoff-13, release-6, signoff-15 | 1.0 with the `ID` register (0x030 reads 0x5254_0101), 60 cells added by ECO on the 1.0 database, release bits set in metal |
-| 1.1c | `f3c9b19` | compact-4, release-7, signoff-15 | the function of 1.1 on a 2304.48 x 1440.18 um die: reset ties and SRAM tie-offs shared by up to eight pins, `&nf` mapping, rows in front of every SRAM pin, clock delay chains of `sg13g2_buf_2`, the 1.1 ECO on its routed database |
-| 1.1-133 | `7ab99a6` | signoff-13, release-6, signoff-15 | the function of 1.1 with `clk` at 7.5 ns on a 2322.72 x 1451.52 um die: two-cycle reads of the line store (`eco/speed/speed.patch`), 1.1c's mapping with the late cones mapped for delay, SRAM capture flops at the pins, the 1.1 ECO on its routed database |
+| 1.0 | `7ab99a6` | signoff-13, release-6, signoff-15, signoff-16 | the engine; 0x030 reads 0 |
+| 1.1 | `7ab99a6` | signoff-13, release-6, signoff-15, signoff-16 | 1.0 with the `ID` register (0x030 reads 0x5254_0101), 60 cells added by ECO on the 1.0 database, release bits set in metal |
+| 1.1c | `c5e35df` | signoff-16 | the function of 1.1 on a 2304.48 x 1440.18 um die: reset ties and SRAM tie-offs shared by up to eight pins, `&nf` mapping, rows in front of every SRAM pin, clock delay chains of `sg13g2_buf_2`, antenna diodes at the SRAMs, the 1.1 ECO on its routed database |
+| 1.1-133 | `7ab99a6` | signoff-13, release-6, signoff-15, signoff-16 | the function of 1.1 with `clk` at 7.5 ns on a 2322.72 x 1451.52 um die: two-cycle reads of the line store (`eco/speed/speed.patch`), 1.1c's mapping with the late cones mapped for delay, SRAM capture flops at the pins, the 1.1 ECO on its routed database |
 
 The layouts released before the AXI-alive hold (1.0 at `fa12ca8`, 1.1 at
 `88dfec2`, 1.1c at `3a529d2` and 1.1-133 at `03c60ea`) start frames after
-an AXI reset alone. The releases above replace them. The 1.1 RTL and bench are a
+an AXI reset alone. The releases above replace them, and the compact's
+layout of `f3c9b19` (runs compact-4 and release-7) is replaced by the one
+with antenna diodes. The 1.0, 1.1 and 1.1-133 releases do not meet the
+antenna limit on the GDS. The 1.1 RTL and bench are a
 patch (`eco/id_register/`) that `make id_copy` applies to a copy under
 `build/`, and the 1.1 ECO starts from the final 1.0 database only when its
 placement matches the committed digest. The compact's settings are
@@ -69,24 +85,25 @@ targets", "Compact targets", "Speed grade targets").
 | Target | Limit | 1.0 / 1.1 | 1.1c | 1.1-133 |
 |---|---|---|---|---|
 | Core clock, functional mode | 8.333 ns (1.1-133: 7.5 ns) | 8.333 ns | 8.333 ns | 7.5 ns |
-| Setup, slow corner, extracted, func and shift | 0 ns or better | +0.107, +4.029 ns | +0.474, +4.605 ns | +0.270, +3.344 ns |
-| Hold, every corner, extracted, both modes | 0 ns or better | +0.060 ns (fast), +0.161 ns (slow) | +0.051, +0.156 ns | +0.051, +0.137 ns |
-| Clock slew at register clock pins, typical | 150 ps | 50.4 ps | 48.8 ps | 49.0 ps |
-| `clk` insertion, slow corner, 5% late derate, every flop and SRAM clock pin | 2.7 ns | 2.257 ns (nominal 1.729 to 2.150, mean 1.957) | 2.303 ns (1.773 to 2.193, mean 1.922) | 2.261 ns (1.719 to 2.153, mean 1.925) |
-| `clk` skew with OCV, common path pessimism removed | 0.6 ns | 0.561 ns | 0.578 ns | 0.583 ns |
+| Setup, slow corner, extracted, func and shift | 0 ns or better | +0.107, +4.029 ns | +0.398, +4.609 ns | +0.270, +3.344 ns |
+| Hold, every corner, extracted, both modes | 0 ns or better | +0.060 ns (fast), +0.161 ns (slow) | +0.043, +0.154 ns | +0.051, +0.137 ns |
+| Clock slew at register clock pins, typical | 150 ps | 50.4 ps | 50.7 ps | 49.0 ps |
+| `clk` insertion, slow corner, 5% late derate, every flop and SRAM clock pin | 2.7 ns | 2.257 ns (nominal 1.729 to 2.150, mean 1.957) | 2.315 ns (1.773 to 2.205, mean 1.926) | 2.261 ns (1.719 to 2.153, mean 1.925) |
+| `clk` skew with OCV, common path pessimism removed | 0.6 ns | 0.561 ns | 0.591 ns | 0.583 ns |
 | Tile period and latency (bench) | 128 and 300 cycles | 128, 272 (232 at `SAD_COLUMNS = 9`, `tb/sim_sad_columns.sh`) | 128, 272 | 128, 271 |
 | Logic cells at `SAD_COLUMNS = 6` | plan 31,000 (corrected to about 41,000) | 41,153 (1.1: 41,297) | 32,089 | 35,634 |
 | Die area (goal) | 1.1: 3,520,000 um2; 1.1c: 3,320,000; 1.1-133: 3,460,000 | 3,459,839 um2, 2352.96 x 1470.42 um | 3,318,866 um2, 2304.48 x 1440.18 um | 3,371,475 um2 |
-| Starting utilization, aspect | 53%, 1.6:1 | 53.1% (57.9% at the end, fill aside) | 52.9% (57.5%) | 52.9% (57.6%) |
-| Power, workload, typical corner (goal) | 1.1c: 66.135 mW; 1.1-133: 73.4 mW | 66.918 mW (16.0 mW clock, 8.1 mW SRAMs) | 65.501 mW | 72.208 mW |
-| Static IR drop, per rail | 3% | 0.048% | 0.037% | 0.054% |
-| ECO cells added, nets rerouted (goals) | at most 100, 130 | 44, 91 | 44, 89 | 44, 94 |
+| Starting utilization, aspect | 53%, 1.6:1 | 53.1% (57.9% at the end, fill aside) | 52.9% (57.7%) | 52.9% (57.6%) |
+| Power, workload, typical corner (goal) | 1.1c: 66.135 mW; 1.1-133: 73.4 mW | 66.918 mW (16.0 mW clock, 8.1 mW SRAMs) | 65.539 mW | 72.208 mW |
+| Static IR drop, per rail | 3% | 0.048% | 0.038% | 0.054% |
+| ECO cells added, nets rerouted (goals) | at most 100, 130 | 44, 91 | 44, 91 | 44, 94 |
 | Frozen pins, pin order, outline, placement, clock tree | no change from the ECO's start | 0 changes each | 0 changes each | 0 changes each |
 | Flops behind a clock gate | gating throughout | 8,224 of 10,395 (79.1%) | 8,224 of 10,395 | 8,416 of 10,410 (80.8%) |
 | Scan shift through all 8 chains | every chain shifts | 8 of 8 (7 on `clk`, 1 on `aclk`) | 8 of 8 | 8 of 8 |
 | DRC, LVS | clean | 0 markers, LVS clean (SRAMs as black boxes, density not checked) | the same | the same |
+| Antenna ratio on the GDS, SRAM wiring and gates included (`make antenna_gds`) | 200, cumulative | 255.6, not met (four gates over) | 0 markers | 233.0, not met (three gates over) |
 | Coverage (lines, branches), mutants (all, control) | 90%, 90%, 85%, 70% | 100%, 99.6%, 93.3%, 95% | the same | 100%, 99.6%, 100%, 95% |
-| Project checks | pass | 6 of 6 for each release | 6 of 6 | 6 of 6 |
+| Project checks | pass | 6 of 7 for each release, `antenna_gds` listed | 7 of 7 | 6 of 7, `antenna_gds` listed |
 | Sign-off command | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` |
 
 ## What is closed and what is open
@@ -129,17 +146,29 @@ Closed:
 - The 1.1 ECO on each routed database, after its placement digest check,
   which was seen to fail on a database with one fill cell moved (run
   eco-1). The digests of 1.0 and the speed grade (`make id_digest`,
-  `speed_digest`) are of the layouts of signoff-13, and the compact's
-  (`compact_digest`) is of run compact-4. Run signoff-15 rebuilt all three
-  from a clean checkout and matched them.
+  `speed_digest`) are of the layouts of signoff-13, which signoff-15
+  rebuilt from a clean checkout and signoff-16 again, and the compact's
+  (`compact_digest`) is of its layout with antenna diodes (signoff-16).
 - The hand-off views (`make handoff`, `make id_handoff`), each set held to
   itself by `scripts/check_views.py`, which was seen to fail on damaged
   views (`tests/faults/damaged_views.sh`).
 - The project's own checks on every database, run by `make signoff` after
   the sign-off command: scan shift through every chain, a four-state reset
   simulation in Icarus, clock insertion and skew, the slice map on the
-  routed database, utilization with the floorplan and scan targets, and the
-  port registers.
+  routed database, utilization with the floorplan and scan targets, the
+  port registers, and the antenna ratios on the GDS.
+- **Antenna ratios on the GDS.** `scripts/antenna_gds.sh` runs the kit's
+  antenna deck, changed at run time so that a diode or driver protects a
+  gate only from the metal that joins it, on a final GDS with the SRAMs'
+  own wiring and gates, and fails on any ratio above 200. It failed on the
+  released 1.0 layout with 36 markers at four gates under SRAM address
+  pins (255.6 at most, run antenna-1).
+- **SRAM antenna diodes in the compact.** `flow/macro_diodes.tcl` puts a
+  diode beside every SRAM input that logic drives and beside every gate
+  that an SRAM output drives, and the ECO stage puts one beside every gate
+  pin that `check_antennas` reads above 90% of a limit (specification,
+  "SRAM antenna diodes"). The compact's GDS has no marker, and it passes
+  the sign-off command (run signoff-16).
 - The speed grade's two-cycle line reads, with their multicycle in
   `constraints/line_reads.sdc` and the wrapper's assertion, which
   `tests/faults/consecutive_line_reads.sh` shows stopping the bench on a
@@ -153,22 +182,50 @@ Closed:
   latest sink, which took the skew from 0.603 to 0.578 ns (run compact-4).
 - The 1.1 ECO places antenna diodes in fill by hand, since
   `repair_antennas` cannot legalize among the fill (run signoff-14).
-- CI (`make ci`) passed on a clean clone of commit `63342ca` in 410 s with
-  `THREADS=4` and an empty `HOME`.
+- CI (`make ci`) passed on a clean clone of commit `149f6bd` in 605 s
+  with `THREADS=4` and an empty `HOME`, while sign-off runs shared the
+  machine.
 
 Open, or left unchecked, each with its reason:
 
-- The speed grade's skew under OCV is 0.583 ns against 0.6 ns, the
-  compact's 0.578 ns and 1.0's 0.561 ns. All pass, with 17, 22 and 39 ps to
-  spare.
+- **1.0, 1.1 and 1.1-133 exceed the antenna limit on the GDS** and are
+  listed in `signoff/pending`. 1.0 and 1.1 have four gates inside `u_luma`
+  and `u_line2`, under their address pins, at 202.7 to 255.6 against 200,
+  and the speed
+  grade has gates inside `u_vec` (233.0) and `u_ref0` (202.3) and one flop
+  input (200.8) over it. With the compact's diodes both layouts had no
+  marker (run antenna-1), but the sign-off command then failed. In 1.0 the
+  pins that face the channels without rows had their diodes legalized up
+  to 317 um away, which took eight SRAM outputs over their 64 fF limit
+  (82.6 fF) and one SRAM input over its slew limit, and one setup path
+  fell to -0.083 ns. In the speed grade `u_line1` `A_REN`, driven by a
+  `sg13g2_nor3_1`, reached 0.651 ns of slew against 0.595 ns with two
+  diodes beside it. The diodes are therefore off in both (`macro_diodes`).
+  The next attempt needs diodes that stay on their nets' routes and are
+  never doubled, a stronger driver where a diode is added, and for 1.0 a
+  setup margin in the ECO or rows in front of the pins that face the two
+  channels.
+- Run signoff-16 was not one clean `make signoff`. The compact's databases
+  were built at commit `af89495`, whose commands for it equal those of
+  `c5e35df`, and the released layouts at `c5e35df`, with the stamps of
+  every 1.0 stage (built at `0df5cf3`) and of the speed grade's stages up
+  to the clock tree brought up to date by hand, since their changed inputs
+  differ only in branches that these configurations do not take. The placement digests of all three flows passed. A clean
+  `make signoff` of the final commit was not run.
+- The 1.1 ECO places its own antenna diodes only where `check_antennas`
+  reports a violation, so its new nets are not held to the compact's 90%
+  margin. Its GDS passed the antenna check on the compact.
+- `make signoff` now adds the GDS antenna check, 16 to 21 minutes for each
+  of the four GDS, run side by side after the sign-off runs. Its total time
+  with this check was not measured in one run.
+
+- The compact's skew under OCV is 0.591 ns against 0.6 ns, the speed
+  grade's 0.583 ns and 1.0's 0.561 ns. All pass, with 9, 17 and 39 ps to
+  spare. The compact's diodes took 13 ps of its margin.
 - `make signoff` has little memory to spare on this machine: in signoff-15
   the used memory peaked at 45.8 GB of 48 GB with three sign-off runs side
   by side, so a machine with less memory needs a smaller `SIGNOFF_JOBS`,
   which was not tried.
-- In signoff-15 the clone lay where the sign-off command finds no locked
-  set beside it, so its `lock` item read not applicable. `signoff run ...
-  --only lock` of the same commit in the project's checkout passed on all
-  four configurations.
 - The sign-off command's `rtl` comparison is not a full proof. It rests 11
   of 33,295 compare points in 1.0 (10 in 1.1 and 1.1c, 10 of 33,340 in
   1.1-133), bits
@@ -242,7 +299,7 @@ as `make -j 3 ci`, so that the placements and the benches run side by side.
 | `make compact_compare`, `compact_picture`, `compact_utilization`, `compact_digest` | the compact's views against 1.1's, its routed picture, its utilization and floorplan checks, and (at its release) its placement digest |
 | `make handoff`, `make id_handoff` | GDS, LEF, netlists, Liberty and SPEF per corner, SDC for both modes and the slice map of each release, held to themselves by `scripts/check_views.py` and timed by `scripts/port_timing.tcl` |
 | `make check_floorplan` | utilization, keep-outs, pins, orientation, chains, layers, slices |
-| `make scan_shift`, `reset_check`, `clock_check`, `slice_check`, `utilization`, `port_check` | the project's own checks on release 1.0, and the same names with `id_` on release 1.1 |
+| `make scan_shift`, `reset_check`, `clock_check`, `slice_check`, `utilization`, `port_check`, `antenna_gds` | the project's own checks on release 1.0, and the same names with `id_` on release 1.1 |
 | `make id_metal_trial` | the release bits rewired to 1.2 on a copy of the 1.1 database, judged by the frozen check |
 | `make id_digest` | writes the digest of the released 1.0 placement (only for a new 1.0 release) |
 | `make early` | `signoff run --early` on the placed database |
@@ -276,6 +333,7 @@ A clean `make signoff` of all four configurations took 165 minutes here
 | compact-4, commit `24c4077` | the compact's ECO stage on its routed database, its views, its sign-off run and its checks, outside `make signoff` | this one | 25 min build, 42 min sign-off | 2,032 s |
 | signoff-15, commit `ac4e292` | all four from a clean checkout, the speed grade's sign-off run after 1.0's | this one | 165 min | 2,591 s, 2,757 s, 2,243 s and 2,696 s |
 | speed-4, commit `cb25320` | the speed grade alone, `make speed_build` then its sign-off run and checks, outside `make signoff` | this one | 45 min build, 45 min sign-off | 2,422 s |
+| signoff-16, commits `af89495` and `c5e35df` | the compact's sign-off run with the flows built before it, then 1.0, 1.1 and 1.1-133 on their released layouts, in parts (see its record) | this one | about 3 h in parts | 2,806 s (1.1c), 3,404 s, 3,458 s and 3,043 s |
 
 Each release also builds and signs off alone (`make release_1.0` and the
 others). Alone on this machine 1.0 took 98 minutes (signoff-6), and the

@@ -42,6 +42,3 @@ set reset_tie_share    7.0
 # its pin edge. Eight A_BM pins span 78.7 um at the bit pitch of 11.24 um.
 set macro_pins_per_tie 8
 set macro_tie_reach    80.0
-
-# Diodes at the SRAMs, since every pin faces a row
-set macro_diodes 1

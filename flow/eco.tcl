@@ -54,10 +54,8 @@ source [file join [file dirname [info script]] sram_outputs.tcl]
 set slice_masters [slice_masters]
 repair_timing -hold -hold_margin 0.06
 restore_slice_masters $slice_masters
-if {$macro_diodes} {
-  source [file join [file dirname [info script]] macro_diodes.tcl]
-  macro_diodes
-}
+source [file join [file dirname [info script]] macro_diodes.tcl]
+macro_diodes
 
 set touched {}
 foreach inst [$block getInsts] {
@@ -98,31 +96,30 @@ detailed_route -output_drc $flow_dir/eco/drc.rpt -verbose 1
 # pin above 90% of a cumulative limit gets a diode beside it, and its net is
 # routed again.
 set near {}
-if {$macro_diodes} {
-  check_antennas -verbose -report_file $flow_dir/eco/antenna_ratios.rpt
-  set report [open $flow_dir/eco/antenna_ratios.rpt]
-  while {[gets $report line] >= 0} {
-    if {[regexp {^  Pin:\s+(\S+)} $line -> pin_name]} continue
-    if {[regexp {Cumulative area ratio:\s+([0-9.]+)} $line -> ratio]} continue
-    if {[regexp {Required ratio:\s+([0-9.]+) \(Cumulative area\)} $line -> required]} {
-      if {$required > 0 && $ratio > 0.9 * $required} {
-        dict set near $pin_name 1
-      }
+check_antennas -verbose -report_file $flow_dir/eco/antenna_ratios.rpt
+set report [open $flow_dir/eco/antenna_ratios.rpt]
+while {[gets $report line] >= 0} {
+  if {[regexp {^  Pin:\s+(\S+)} $line -> pin_name]} continue
+  if {[regexp {Cumulative area ratio:\s+([0-9.]+)} $line -> ratio]} continue
+  if {[regexp {Required ratio:\s+([0-9.]+) \(Cumulative area\)} $line -> required]} {
+    if {$required > 0 && $ratio > 0.9 * $required} {
+      dict set near $pin_name 1
     }
   }
-  close $report
 }
+close $report
 
 if {[dict size $near]} {
   global_route -start_incremental
   set nets {}
   set added {}
+  diode_rows
   foreach pin_name [dict keys $near] {
     set split [string last / $pin_name]
     set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
     set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
     lassign [$iterm getAvgXY] found x y
-    dict set added [add_diode [$iterm getNet] $x $y] 1
+    dict set added [add_diode [$iterm getNet] $x $y $pin_name] 1
     dict set nets [[$iterm getNet] getName] [$iterm getNet]
   }
   set locked {}

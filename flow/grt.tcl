@@ -31,10 +31,10 @@ restore_slice_masters $slice_masters
 global_route -start_incremental
 
 # SRAM DIODES
-if {$macro_diodes} {
-  source [file join [file dirname [info script]] macro_diodes.tcl]
-  macro_diodes
-}
+# The diodes go straight onto free sites and stay fixed, so that the placer
+# cannot push them away from their pins.
+source [file join [file dirname [info script]] macro_diodes.tcl]
+macro_diodes
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/grt/congestion_repair.rpt
 

@@ -109,14 +109,6 @@ set scan_chains    8
 set axi_chain      7
 set sync_first     {*.stage1_reg}
 
-# ANTENNAS
-# Diodes beside the SRAM pins and the gates that SRAM outputs drive, and the
-# ECO's diodes beside gate pins above 90% of a limit. Release 1.0 keeps its
-# layout, because its SRAM pins that face channels without rows had their
-# diodes legalized up to 317 um away, which took eight SRAM outputs over
-# their capacitance limit.
-set macro_diodes 0
-
 # ROUTING
 set signal_layers  Metal2-Metal5
 set top_signal     Metal5

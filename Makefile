@@ -44,7 +44,7 @@ $(eval $(call stamp,place,flow/place.tcl flow/reset_ties.tcl flow/macro_ties.tcl
 $(eval $(call stamp,cts,flow/cts.tcl flow/sram_branches.tcl $(SETTINGS) $(SDC)))
 $(eval $(call stamp,grt,flow/grt.tcl flow/sram_branches.tcl flow/macro_diodes.tcl $(SETTINGS) $(SDC)))
 $(eval $(call stamp,route,flow/drt.tcl $(SETTINGS) $(SDC)))
-$(eval $(call stamp,eco,flow/eco.tcl flow/eco_parasitics.tcl flow/sram_branches.tcl flow/sram_outputs.tcl flow/macro_diodes.tcl $(SETTINGS) $(SDC)))
+$(eval $(call stamp,eco,flow/eco.tcl flow/eco_parasitics.tcl flow/sram_branches.tcl flow/sram_outputs.tcl flow/macro_diodes.tcl flow/sram_output_diodes.tcl $(SETTINGS) $(SDC)))
 $(eval $(call stamp,finish,flow/finish.tcl $(SETTINGS) $(SDC)))
 $(eval $(call stamp,handoff,flow/handoff.tcl $(SETTINGS) $(SDC)))
 

@@ -57,6 +57,14 @@ restore_slice_masters $slice_masters
 source [file join [file dirname [info script]] macro_diodes.tcl]
 macro_diodes
 
+# SRAM OUTPUTS NEAR THEIR LIMIT
+# The SRAM Liberty limits each output to 64 fF. Sign-off's slow corner read
+# 1.11 times the load that this extraction gives, and a net routed again can
+# grow, so an output above 62/1.12 fF here has its diodes moved to where they
+# add the least wire.
+source [file join [file dirname [info script]] sram_output_diodes.tcl]
+set heavy [sram_output_diodes 62e-15 1.12 150 4]
+
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -70,6 +78,10 @@ foreach inst [$block getInsts] {
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
+}
+
+dict for {name net} $heavy {
+  dict set touched $name $net
 }
 
 detailed_placement

@@ -58,10 +58,11 @@ source [file join [file dirname [info script]] macro_diodes.tcl]
 macro_diodes
 
 # SRAM OUTPUTS NEAR THEIR LIMIT
-# The SRAM Liberty limits each output to 64 fF. Sign-off's slow corner read
-# 1.11 times the load that this extraction gives, and a net routed again can
-# grow, so an output above 62/1.12 fF here has its diodes moved to where they
-# add the least wire.
+# The SRAM Liberty limits each output to 64 fF, and sign-off's slow corner
+# read 1.10 times this extraction on u_line2 A_DOUT[62]. An output above
+# 62/1.12 fF here has its diodes moved to where they add the least wire. Once
+# the output buffers are in, STA reads the nets about 4.4 fF under the
+# extraction, so the threshold is that much higher than it looks.
 source [file join [file dirname [info script]] sram_output_diodes.tcl]
 set heavy [sram_output_diodes 62e-15 1.12 150 4]
 

@@ -6,7 +6,7 @@ the slow corner (1.08 V, 125 C) with OCV for ``clk`` at 120 MHz and ``aclk``
 at 60 MHz, and checked for hold at the fast corner too. Ports and registers
 are in the Rana-TNR interface specification, and the sizes and budgets are
 derived in the Rana-TNR specification. Every figure below comes from run
-signoff-13 (commit ``7ab99a6``) unless its section or row names another
+signoff-17 (commit ``5ae1de4``) unless its section or row names another
 run.
 
 Outline and pins
@@ -51,10 +51,10 @@ flop and SRAM clock pin on the routed database with extracted parasitics
 Clock      Period     Corner  Min (ns)  Mean (ns)  Max (ns)  Insertion  Skew
                                                              (ns)       (ns)
 =========  =========  ======  ========  =========  ========  =========  ========
-``clk``    8.333 ns   slow    1.729     1.957      2.150     2.257      0.561
-``clk``    8.333 ns   fast    0.840     0.943      1.088     1.142      0.329
-``aclk``   16.666 ns  slow    0.716     0.983      1.031
-``aclk``   16.666 ns  fast    0.335     0.458      0.488
+``clk``    8.333 ns   slow    1.733     1.959      2.153     2.261      0.562
+``clk``    8.333 ns   fast    0.843     0.945      1.111     1.167      0.353
+``aclk``   16.666 ns  slow    0.718     0.986      1.037
+``aclk``   16.666 ns  fast    0.337     0.460      0.491
 =========  =========  ======  ========  =========  ========  =========  ========
 
 Min, mean and max are the nominal arrivals, without derates. Insertion and
@@ -108,9 +108,9 @@ the larger, and the output hold is the fast corner's. Inputs are driven by
 Interface    Clock  Input arrives    Input held for   Output valid    Output holds
                     by (ns)          at least (ns)    by (ns)         at least (ns)
 ===========  =====  ===============  ===============  ==============  ===============
-DMA streams  clk    7.771            1.037            3.182           1.074
-RGB          clk    7.595            0.872            2.837           1.096
-AXI4-Lite    aclk   15.867           0.561            2.170           0.620
+DMA streams  clk    7.778            1.036            3.210           1.078
+RGB          clk    7.584            0.866            2.839           1.097
+AXI4-Lite    aclk   15.872           0.563            2.213           0.622
 ===========  =====  ===============  ===============  ==============  ===============
 
 The table below holds the same views to the specification's budgets, with
@@ -124,23 +124,23 @@ Interface    Dir  Budget  Setup  Model  Port            Hold    Model  Port
                   (ns)    slack  (ns)                   slack   (ns)
                           (ns)                          (ns)
 ===========  ===  ======  =====  =====  ==============  ======  =====  ===============
-DMA streams  in   3.3     4.467  0.312  ref_data[35]    -0.573  0.525  cur_valid
-DMA streams  out  3.3     1.601  3.182  cur_ready       1.024   1.074  wb_data[22]
-RGB          in   4.2     3.391  0.488  rgb_ready       -0.475  0.427  rgb_ready
-RGB          out  4.2     1.046  2.837  rgb_data[66]    1.046   1.096  rgb_data[16]
-AXI4-Lite    in   7.5     8.362  0.299  axi_wdata[15]   -0.314  0.266  axi_awaddr[5]
-AXI4-Lite    out  7.5     6.496  2.170  axi_awready     0.570   0.620  axi_rdata[16]
+DMA streams  in   3.3     4.474  0.305  ref_data[35]    -0.574  0.526  cur_valid
+DMA streams  out  3.3     1.573  3.210  cur_ready       1.028   1.078  wb_data[22]
+RGB          in   4.2     3.379  0.499  rgb_ready       -0.470  0.422  rgb_ready
+RGB          out  4.2     1.044  2.839  rgb_data[66]    1.047   1.097  rgb_data[16]
+AXI4-Lite    in   7.5     8.366  0.294  axi_wdata[15]   -0.315  0.267  axi_awaddr[5]
+AXI4-Lite    out  7.5     6.453  2.213  axi_awready     0.572   0.622  axi_rdata[16]
 ===========  ===  ======  =====  =====  ==============  ======  =====  ===============
 
 Every input reaches a register through at most two gates, so the setup times
 of the inputs are small. Every input group misses hold with a minimum input
 delay of 0 ns, because the hold times carry the clock insertion of the
-block's registers. At the slow corner the misses are larger (-1.082 ns on
+block's registers. At the slow corner the misses are larger (-1.080 ns on
 ``cur_valid``).
 
 The scan ports are timed in the functional mode only, at a quarter of their
 clock's period as in the block's functional constraints, and meet setup by
-at least 1.385 ns. Their inputs need hold times like the data inputs (0.798
+at least 1.367 ns. Their inputs need hold times like the data inputs (0.783
 ns on ``scan_in[1]`` at the slow corner). Both resets are bounded to one
 core period and meet it by more than 8.0 ns at every corner. The AXI
 protection bits, the two low address bits and both response codes have no
@@ -150,8 +150,8 @@ rerun for one corner with ``CORNER=slow FLOW_DIR=build/flow sta -no_init
 without an arc or a port without a budget.
 
 The block's own sign-off counts the same budgets from the mean clock arrival
-at its registers, which is 1.957 ns for ``clk`` and 0.983 ns for ``aclk`` at
-the slow corner and 0.943 ns and 0.458 ns at the fast corner. Counted from
+at its registers, which is 1.959 ns for ``clk`` and 0.986 ns for ``aclk`` at
+the slow corner and 0.945 ns and 0.460 ns at the fast corner. Counted from
 the pin, the chip therefore loses that insertion on output setup and input
 hold, and gains it on input setup and output hold. A chip that balances the
 neighbors' clocks to the block's mean insertion, as planned under "Clocks
@@ -236,8 +236,8 @@ The kit ships one set of extraction rules, so the three SPEF files differ
 only in the capacitance unit of their headers. Resistance is not scaled.
 The flow and the views read the kit's cell Liberty (revision 0.1.4), while
 the sign-off command reads an older copy (revision 0.1.3). On the worst
-internal path the flow reads about 0.16 ns less setup slack than the
-sign-off.
+internal path the flow read about 0.16 ns less setup slack than the
+sign-off in run signoff-13.
 
 Release 1.1
 -----------
@@ -246,7 +246,7 @@ Release 1.1 adds the read-only ``ID`` register at 0x030 (0x5254_0101) as a
 functional ECO on the routed database of release 1.0. Software tells the
 releases apart by reading it, since 1.0 reads 0 there. For the chip, pins,
 pin order, outline, clocks, scan chains, power grid and feed points stay as
-in 1.0. The figures of this section come from run signoff-13, which built
+in 1.0. The figures of this section come from run signoff-17, which built
 both releases from one checkout, and ``make handoff`` and ``make
 id_handoff`` write the two sets of views into ``build/flow/handoff/`` and
 ``build/id_register/flow/handoff/``.
@@ -254,35 +254,36 @@ id_handoff`` write the two sets of views into ``build/flow/handoff/`` and
 ===========  ===================================================================
 View         Release 1.1 against release 1.0
 ===========  ===================================================================
-GDS          60 more cells beside the ``axi_rdata`` flops of ``u_cfg.u_regs``
+GDS          62 more cells beside the ``axi_rdata`` flops of ``u_cfg.u_regs``
              (16 ``sg13g2_a21o_1``, 6 ``sg13g2_or2_1``, 2 ``sg13g2_nor4_1``,
-             1 ``sg13g2_and4_1``, 3 ``sg13g2_buf_2``, 16 ``sg13g2_tiehi`` and
-             16 ``sg13g2_tielo``) in place of 64 fill cells, 19 new fill
-             cells in the rest of those runs, and 76 nets routed again
+             1 ``sg13g2_and4_1``, 3 ``sg13g2_buf_2``, 16 ``sg13g2_tiehi``,
+             16 ``sg13g2_tielo`` and 2 ``sg13g2_antennanp``) in place of 66
+             fill cells, 17 new fill cells in the rest of those runs, and 76
+             nets routed again
 LEF          identical
-netlists     the same 60 cells and their nets, every 1.0 cell kept in place
+netlists     the same 62 cells and their nets, every 1.0 cell kept in place
 Liberty      the same pins and arcs. Delays and constraints move by at most
-             23 ps (setup of ``axi_arvalid``, slow corner). Nine other arcs
-             of the slow model, on AXI ports, ``scan_in[6]`` and
-             ``scan_out[3]``, move by 10 to 20 ps, and every other arc by
-             10 ps or less
-SPEF         new parasitics on the 76 rerouted nets and the 15 nets moved
-             beside them. The capacitance of 872 other nets changes by at
-             most 5.2 fF (``u_cfg.u_regs.w_data[22]``)
+             29 ps (clock to ``axi_rdata[14]``, slow corner). Eleven other
+             arcs of the slow model, on AXI ports, ``scan_in[5]``,
+             ``scan_in[6]`` and ``scan_out[3]``, move by 10 to 26 ps, and
+             every other arc by 10 ps or less
+SPEF         new parasitics on the 76 rerouted nets and the 25 nets moved
+             beside them. The capacitance of 899 other nets changes by at
+             most 10.0 fF (``net28896``)
 SDC          identical
 slice map    identical
 ===========  ===================================================================
 
 The Liberty changes follow from the new wires beside the read flops. The
-router moved 15 nets beside the touched ones, among them two nets of the
-``aclk`` tree, and the latest nominal ``aclk`` arrival moved by 2 ps. In
+router moved 25 nets beside the touched ones, among them three nets of the
+``aclk`` tree, and the latest nominal ``aclk`` arrival moved by 4 ps. In
 both releases ``u_cfg.u_regs.aw_word[5]_reg`` lies nearest the mean arrival
 from which the port budgets count, so the SDC is the same. The port timing
 summaries of the two releases differ by 18 ps at most (the setup time of
-``scan_in[6]`` at the slow corner). The ``clk`` arrivals (1.729 to
-2.150 ns nominal, insertion 2.257 ns, skew 0.561 ns), the scan chains (7 of
-1416 or 1417 flops on ``clk``, 1 of 478 on ``aclk``), the static IR drop
-(0.048%) and the workload power (66.9 mW) are those of release 1.0.
+``scan_in[6]`` at the slow corner). The ``clk`` arrivals (1.733 to
+2.153 ns nominal, insertion 2.261 ns, skew 0.562 ns) and the scan chains
+(7 of 1416 or 1417 flops on ``clk``, 1 of 478 on ``aclk``), the static IR
+drop (0.048%) and the workload power (67.0 mW) are those of release 1.0.
 
 The release number sits in metal. Each of the 16 release bits has an
 ``sg13g2_tiehi`` and an ``sg13g2_tielo`` beside its gate, so a later number
@@ -296,8 +297,8 @@ The compact derivative, ``rana_tnr-compact``, has the function of release
 1.1 on a smaller outline. Its RTL and testbench are those of 1.1, and ``ID``
 at 0x030 reads 0x5254_0101, so software sees release 1.1 and uses its
 programming model. The release bits stay programmable in metal as in 1.1.
-The figures of this section come from run signoff-16 (commit ``af89495``),
-and ``make compact_build`` writes the views into
+The figures of this section come from run signoff-17, and ``make
+compact_build`` writes the views into
 ``build/compact/id_register/flow/handoff/``. ``make compact_compare`` prints
 how they differ from those of 1.1.
 
@@ -326,14 +327,15 @@ LEF            outline 2304.48 x 1440.18 um (3.32 mm2) in place of 2352.96 x
 feed points    784 VDD and 798 VSS crossings, 56 and 57 TopMetal1 straps
                with 14 chip straps of each net, in place of 870 and 812 of
                58 straps with 15 and 14
-GDS, netlists  a new layout: 45,394 placed cells, 9,160 reset pins on 1,264
-               shared ties, 1,420 SRAM pins at a constant on 187 ties, one
-               more clock stage ahead of each line macro, 990 antenna
-               diodes at the SRAM pins, at the gates on SRAM outputs and at
+GDS, netlists  a new layout: 45,403 placed cells besides fill and the
+               SRAMs, 9,160 reset pins on 1,264 shared ties, 1,420 SRAM pins
+               at a constant on 187 ties, one more clock stage ahead of
+               ``u_line0`` and ``u_line2``, 1,023 antenna diodes (1,060 in
+               1.1) at the SRAM pins, at the gates on SRAM outputs and at
                gates near their antenna limit, and the ECO's 60 cells as in
-               1.1
-Liberty        the same pins and arcs with new values. 690 of the 1,170 slow
-               tables move by more than 20 ps, the most 1,175 ps (hold of
+               1.1 with one antenna diode (two in 1.1)
+Liberty        the same pins and arcs with new values. 693 of the 1,170 slow
+               tables move by more than 20 ps, the most 1,148 ps (hold of
                ``ref_data[41]``)
 SPEF           new parasitics for every net
 SDC            the same constraints
@@ -341,12 +343,12 @@ slice map      the same registers, on new sites
 =============  ===============================================================
 
 The Liberty models must replace 1.1's, because the port timing moves. At the
-slow corner the worst DMA output (``ref_ready``) leaves 3.048 ns after the
-clock edge at the pin, where 1.1's worst (``cur_ready``) takes 3.182 ns,
-and meets its 3.3 ns budget with 1.735 ns to spare. At the fast corner the
-DMA inputs must be held 0.583 ns after the clock edge at the pin
-(``ref_data[18]``), where 1.1 asks 0.525 ns (``cur_valid``), and
-``scan_in[1]`` 0.422 ns, where 1.1's worst scan input asks 0.420 ns. The
+slow corner the worst DMA output (``ref_ready``) leaves 3.041 ns after the
+clock edge at the pin, where 1.1's worst (``cur_ready``) takes 3.210 ns,
+and meets its 3.3 ns budget with 1.742 ns to spare. At the fast corner the
+DMA inputs must be held 0.562 ns after the clock edge at the pin
+(``ref_data[18]``), where 1.1 asks 0.526 ns (``cur_valid``), and
+``scan_in[1]`` 0.419 ns, where 1.1's worst scan input asks 0.414 ns. The
 port timing summaries in the hand-off folder give every port group at each
 corner.
 
@@ -358,17 +360,17 @@ for 1.0 on the ECO database (``make compact_build`` then the
 Clock      Corner  Min (ns)  Mean (ns)  Max (ns)  Insertion  Skew
                                                   (ns)       (ns)
 =========  ======  ========  =========  ========  =========  ========
-``clk``    slow    1.773     1.926      2.205     2.315      0.591
-``clk``    fast    0.838     0.918      1.064     1.117      0.308
-``aclk``   slow    0.685     0.936      0.994
-``aclk``   fast    0.309     0.426      0.454
+``clk``    slow    1.759     1.921      2.186     2.295      0.571
+``clk``    fast    0.831     0.916      1.063     1.117      0.309
+``aclk``   slow    0.687     0.935      0.994
+``aclk``   fast    0.309     0.427      0.454
 =========  ======  ========  =========  ========  =========  ========
 
-At the slow corner the mean ``clk`` insertion is 0.031 ns earlier than in
-1.1 (1.957 ns) and the skew 0.030 ns larger, 9 ps inside its limit. The
-compact's static IR drop is 0.038% (0.45 mV at most) at the same feed
+At the slow corner the mean ``clk`` insertion is 0.038 ns earlier than in
+1.1 (1.959 ns) and the skew 0.009 ns larger, 29 ps inside its limit. The
+compact's static IR drop is 0.037% (0.45 mV at most) at the same feed
 pattern, and its workload power 65.5 mW (14.7 mW clock, 8.1 mW SRAMs),
-1.38 mW below 1.1's, since its clock delay chains use ``sg13g2_buf_2``
+1.46 mW below 1.0's, since its clock delay chains use ``sg13g2_buf_2``
 (specification, "Compact flow").
 
 .. include:: pin_map_compact.rst
@@ -380,7 +382,7 @@ The speed grade, ``rana_tnr_133``, has the function of release 1.1 with the
 core clock at 7.5 ns (133.33 MHz). ``ID`` at 0x030 reads 0x5254_0101, so
 software sees release 1.1 and uses its programming model, and the release
 bits stay programmable in metal. The figures of this section come from run
-signoff-13, and ``make speed_build`` writes the views into
+signoff-17, and ``make speed_build`` writes the views into
 ``build/speed/id_register/flow/handoff/``. ``make speed_compare`` prints how
 they differ from those of the compact.
 
@@ -416,11 +418,11 @@ feed points    798 VDD and 798 VSS crossings, 57 TopMetal1 straps of each
                net with 14 chip straps of each, where the compact has 784
                and 798
 GDS, netlists  a new layout, with the line store read in two cycles and the
-               SRAM capture flops at the SRAM pins, and without the
-               compact's antenna diodes
-Liberty        the same pins and arcs with new values. 682 of the 1,170
+               SRAM capture flops at the SRAM pins, and 985 antenna diodes
+               at the SRAM pins, at the gates on SRAM outputs and at gates
+               near their antenna limit, where the compact has 1,024
+Liberty        the same pins and arcs with new values. 698 of the 1,170
                slow tables move by more than 20 ps against the compact's
-               (signoff-16)
 SPEF           new parasitics for every net
 SDC            the same constraints at 7.5 ns, with a multicycle path of two
                from the three line macros to their capture flops
@@ -429,11 +431,11 @@ slice map      the same registers, on new sites
 =============  ===============================================================
 
 The chip must take the speed grade's own Liberty and SDC. At the slow
-corner the worst DMA output (``cur_ready``) leaves 3.166 ns after the clock
-edge at the block's pin, against the compact's 3.048 ns (``ref_ready``). At
-the fast corner the DMA inputs must be held 0.536 ns after the clock edge at
-the pin (``ref_data[39]``), where the compact asks 0.583 ns and 1.1
-0.525 ns, and the scan inputs 0.482 ns (``scan_in[2]``). The port timing
+corner the worst DMA output (``cur_ready``) leaves 3.196 ns after the clock
+edge at the block's pin, against the compact's 3.041 ns (``ref_ready``). At
+the fast corner the DMA inputs must be held 0.532 ns after the clock edge at
+the pin (``ref_data[39]``), where the compact asks 0.562 ns and 1.1
+0.526 ns, and the scan inputs 0.491 ns (``scan_in[2]``). The port timing
 summaries in the hand-off folder give every port group at each corner.
 
 The chip balances against the speed grade's own ``clk`` insertion, measured
@@ -444,14 +446,15 @@ as for 1.0 on the ECO database (the ``speed_clock_insertion`` check, and
 Clock      Corner  Min (ns)  Mean (ns)  Max (ns)  Insertion  Skew
                                                   (ns)       (ns)
 =========  ======  ========  =========  ========  =========  ========
-``clk``    slow    1.719     1.925      2.153     2.261      0.583
-``clk``    fast    0.805     0.901      1.052     1.104      0.325
-``aclk``   slow    0.700     0.946      1.004
-``aclk``   fast    0.318     0.437      0.471
+``clk``    slow    1.722     1.930      2.176     2.284      0.604
+``clk``    fast    0.805     0.905      1.066     1.120      0.340
+``aclk``   slow    0.706     0.951      1.009
+``aclk``   fast    0.323     0.442      0.477
 =========  ======  ========  =========  ========  =========  ========
 
-The mean ``clk`` insertion lies between the compact's (1.926 ns) and 1.1's
-(1.957 ns), 0.001 ns earlier than the compact's. Of the 10,410 flops, 8,416
-(80.8%) sit behind a clock gate.
+The mean ``clk`` insertion lies between the compact's (1.921 ns) and 1.1's
+(1.959 ns), 0.009 ns later than the compact's. The skew at the slow corner
+is 4 ps above the 0.6 ns limit. Of the 10,410 flops, 8,416 (80.8%) sit
+behind a clock gate.
 
 .. include:: pin_map_133.rst

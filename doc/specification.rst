@@ -671,43 +671,67 @@ of 200.
 
 The final GDS is measured with the kit's antenna deck changed so that a
 diode or a driver protects a gate only from the metal that joins it to the
-gate (``make antenna_gds`` and ``id_antenna_gds``, about 19 minutes each).
-Any ratio above 200 fails the check.
+gate (``make antenna_gds`` and ``id_antenna_gds``, 19 to 28 minutes each).
+Any ratio above 200 fails the check. With the diodes below, the final GDS
+of every configuration has no marker (run signoff-17).
 
-In the compact (``macro_diodes``), the flow puts an
-``sg13g2_antennanp`` beside every SRAM input that logic drives and beside
-every gate that an SRAM output drives (``flow/macro_diodes.tcl``). Global
-routing adds them after its timing repair and legalizes them with the
-repair cells, so that the router joins each one to its pin on the lowest
-metal it can. An input's diode is aimed at the first row beyond the 40 um
-pin halo, and a gate's at the gate itself, 518 and 408 diodes. The ECO stage adds a diode wherever none lies within 60 um
-of an SRAM input or within 15 um of a gate on an SRAM output. That covers
-the stage's own output buffers, clock stages and hold cells, and the
-diodes that legalization put farther away.
+In every configuration the flow puts an ``sg13g2_antennanp`` beside every
+SRAM input that logic drives and beside every gate that an SRAM output
+drives (``flow/macro_diodes.tcl``), 518 and 408 diodes. Global routing adds
+them after its timing repair, so that the router joins each one to its pin
+on the lowest metal it can. The rows along the SRAM pin edges are 93 to 97%
+full at that point, and the detailed placer, left to legalize the diodes,
+moved them up to 317 um. Each diode therefore goes straight onto the run of
+free sites nearest to its pin and is fixed there. The gates on SRAM outputs
+take their sites first, because an SRAM output has a limit of 64 fF and
+some of its gates sit where a channel without rows meets the rows, which is
+also where the diodes of the pins in that channel go.
+
+In 1.0, 70 pins of ``u_ref0`` and 102 of ``u_line2`` face such channels.
+Their diodes lie at the channel's mouth, on the route to the pin's driver,
+up to 348 um from the pin. In the compact and the speed grade every SRAM
+pin faces a row, and the farthest diode lies 69 and 76 um from its pin.
+
+At the mouth of the channel between ``u_line1`` and ``u_line2`` the gates on
+the outputs of ``u_line2`` fill the ends of the rows, and the nearest free
+sites for their diodes lie about 40 um beyond them, off the net's route. On
+``A_DOUT[62]``, whose gate is a repeater 274 um from the pin, that stub took
+the extracted load to 67.0 fF and sign-off's slow corner to 73.83 fF,
+against the SRAM's limit of 64 fF. After its detailed routing the ECO stage
+therefore moves the diodes of every SRAM output that reads above
+62/1.12 fF (``flow/sram_output_diodes.tcl``), since sign-off's slow
+corner read 1.10 times the flow's extraction on that net. Each diode goes
+where it adds the least wire, counted as its distance from its gate plus four times its
+distance outside the box of the net's other pins, within 150 um of the
+gate. That can be a free site, the site of an SRAM input's diode, which
+takes the moved diode's site, or the site of a tie, which moves to the free
+site nearest to it. An SRAM input's driver and a tie have room for a longer
+net, and an SRAM output has none.
+
+The load is read after the ECO's output buffers are placed, and STA then
+gives 4.4 fF less than the extraction on the nets measured (62.6 against
+67.0 fF on ``u_line2`` ``A_DOUT[62]``, 54.0 against 58.5 fF on ``u_ref0``
+``A_DOUT[1]``). In 1.0 only ``A_DOUT[62]`` of ``u_line2`` is moved, from
+37.8 um above its gate to 3.1 um beside it, into the site of a tie of
+``u_line1``, which moves 90.7 um up. Its extracted load falls to 48.1 fF.
+``u_ref0`` ``A_DOUT[1]`` is not moved and reads 63.42 fF at sign-off's slow
+corner, 0.58 fF under its limit. In the compact one output reads over the
+threshold (``u_luma`` ``A_DOUT[46]``, read at 56.5 fF from its route before the
+ECO's output buffer), and its diode already lies at its best place. In the speed
+grade none does.
+
+Each diode records the pin that it serves. The ECO stage adds a diode only
+to a pin whose net has none, which covers the stage's own output buffers,
+clock stages and hold cells, so no pin gets a second diode.
 
 A pin held at a constant gets no diode, because its tie is a driver of its
-own. In the compact every SRAM pin faces a row, and the tie lies in front
-of it.
+own and lies in front of the pin.
 
 ``check_antennas`` also leaves out the Metal1 inside the cells, up to 2.4 of
 ratio on a flop's input. It passed a net at 199.99 that the GDS measured at
-200.7. After its detailed routing the compact's ECO stage therefore
-reads every gate pin's cumulative ratios from ``check_antennas -verbose``,
-puts a diode beside each pin above 90% of a limit, and routes those nets
-again.
-
-Releases 1.0, 1.1 and 1.1-133 keep their layouts and do not meet the
-limit on the GDS. 1.0 and 1.1 have four gates under the address pins of
-``u_luma`` and ``u_line2`` at 202.7 to 255.6, and the speed grade a gate
-inside ``u_vec`` at 233.0 and two more just over 200. With the diodes
-both had no marker, but both failed sign-off. In 1.0, 70 pins of
-``u_ref0`` and 102 of ``u_line2`` face channels without rows, and the
-diodes of those pins and of the gates beyond them were legalized up to
-317 um away. The extra wire took eight SRAM outputs over their 64 fF limit
-(82.6 fF at most), and the changed routes left one setup path at
--0.083 ns. In the speed grade the read enable of ``u_line1``, driven by a
-``sg13g2_nor3_1``, reached 0.651 ns of slew against 0.595 ns with two
-diodes beside it.
+200.7. After its detailed routing the ECO stage therefore reads every gate
+pin's cumulative ratios from ``check_antennas -verbose``, puts a diode
+beside each pin above 90% of a limit, and routes those nets again.
 
 Reset lengths
 -------------

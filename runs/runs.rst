@@ -61,4 +61,7 @@ signoff-15        ac4e292  sign-off   +0.270    0.000     +0.051   0         0  
 antenna-1 (1.0)   af89495  sign-off   -0.083    -0.083    met      0         n/r  2316.5x1447.7  antenna-1
 signoff-16 1.1c   af89495  sign-off   +0.398    0.000     +0.043   0         0    2268.0x1417.5  signoff-16
 signoff-16        c5e35df  sign-off   +0.270    0.000     +0.051   0         0    2286.2x1428.8  signoff-16
+signoff-17 (1.0)  5ae1de4  sign-off   +0.191    0.000     +0.069   0         0    2316.5x1447.7  signoff-17
+signoff-17 1.1c   5ae1de4  sign-off   +0.452    0.000     +0.054   0         0    2268.0x1417.5  signoff-17
+signoff-17        5ae1de4  sign-off   +0.237    0.000     +0.053   0         0    2286.2x1428.8  signoff-17
 ================  =======  =========  ========  ========  =======  ========  ===  =============  ============

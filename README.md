@@ -20,50 +20,48 @@ speed grade (1.1-133) implements release 1.1 with the core clock at 7.5 ns
 
 Metal2 to Metal5 and TopMetal1 of the final GDS of 1.0 (left, `make
 picture_routed`) and of the ECO databases of the compact (middle, `make
-compact_picture`) and of the speed grade (right, `make speed_picture`). The
-compact's picture comes from run signoff-16, and the other two from
-signoff-13, whose layouts runs signoff-15 and signoff-16 repeated. The
-eight SRAMs are the large blocks along the edges and in the centre, and the
+compact_picture`) and of the speed grade (right, `make speed_picture`), all
+three from run signoff-17. The eight SRAMs are the large blocks along the edges and in the centre, and the
 vertical TopMetal1 straps carry the supply pins.
 
-**All four configurations pass the sign-off command, but only the compact
-meets the antenna limit on its GDS.** The project's antenna check on the
-GDS, which counts the SRAMs' own wiring and gates and lets a diode or
-driver protect a gate only from the metal that joins it (`make
-antenna_gds`), finds gates above the cumulative ratio of 200, most of
-them inside SRAMs under their address pins, in the layouts of 1.0 and 1.1
-(255.6 at most) and of the speed grade (233.0 at most). The compact now has
-antenna diodes at its SRAMs and passes it; its earlier layout was not
-measured. With the same diodes, 1.0 and the speed grade had clean GDS but failed
-the sign-off command, so they keep their released layouts, and their
-misses stand in `signoff/pending` (specification, "SRAM antenna diodes";
-run antenna-1).
+**All four configurations pass the sign-off command and the project's
+antenna check on the GDS, and the speed grade misses its skew limit by
+4 ps.** The antenna check counts the SRAMs' own wiring and gates and lets
+a diode or driver protect a gate only from the metal that joins it (`make
+antenna_gds`). The released layouts of 1.0, 1.1 and 1.1-133 had gates
+above the cumulative ratio of 200 under SRAM address pins (255.6 at most,
+run antenna-1). Every configuration now has a diode beside each SRAM input
+that logic drives and each gate that an SRAM output drives, and the ECO
+stage moves the diodes of SRAM outputs near their capacitance limit onto
+their nets' routes (specification, "SRAM antenna diodes"). With the diodes
+the speed grade's `clk` skew under OCV is 0.604 ns against 0.6 ns, which
+stands in `signoff/pending`.
 
-Run signoff-16 signed off the compact's new layout (commit `af89495`, whose
-commands for the compact are those of `c5e35df`) and the released layouts
-of 1.0, 1.1 and 1.1-133 again at commit `c5e35df`, in build folders that
-began empty this session. It was not one clean `make signoff`, and the
-record says how its parts were built. Every figure in this file comes from
-run signoff-13 (1.0, 1.1 and 1.1-133) or signoff-16 (1.1c) unless a row
-names another run. Every configuration carries the AXI-alive hold of commit
-`61f075e`, which stops frame starts once an AXI reset alone has begun.
-`runs/runs.rst` lists every run.
+Run signoff-17 built all four configurations from synthesis in build
+folders that began empty, at commit `5ae1de4` (the 1.0 placement digest
+that this run wrote) with the code of `0ca265c`, and signed them off. Its
+steps ran in the order of `make signoff` but were started one by one, and
+the record says how. Every figure in this file comes from run signoff-17
+unless a row names another run. Every configuration carries the AXI-alive
+hold of commit `61f075e`, which stops frame starts once an AXI reset alone
+has begun. `runs/runs.rst` lists every run.
 
 ## Releases
 
 | Release | Commit | Runs | Contents |
 |---|---|---|---|
-| 1.0 | `7ab99a6` | signoff-13, release-6, signoff-15, signoff-16 | the engine; 0x030 reads 0 |
-| 1.1 | `7ab99a6` | signoff-13, release-6, signoff-15, signoff-16 | 1.0 with the `ID` register (0x030 reads 0x5254_0101), 60 cells added by ECO on the 1.0 database, release bits set in metal |
-| 1.1c | `c5e35df` | signoff-16 | the function of 1.1 on a 2304.48 x 1440.18 um die: reset ties and SRAM tie-offs shared by up to eight pins, `&nf` mapping, rows in front of every SRAM pin, clock delay chains of `sg13g2_buf_2`, antenna diodes at the SRAMs, the 1.1 ECO on its routed database |
-| 1.1-133 | `7ab99a6` | signoff-13, release-6, signoff-15, signoff-16 | the function of 1.1 with `clk` at 7.5 ns on a 2322.72 x 1451.52 um die: two-cycle reads of the line store (`eco/speed/speed.patch`), 1.1c's mapping with the late cones mapped for delay, SRAM capture flops at the pins, the 1.1 ECO on its routed database |
+| 1.0 | `5ae1de4` | signoff-17 | the engine with antenna diodes at the SRAMs; 0x030 reads 0 |
+| 1.1 | `5ae1de4` | signoff-17 | 1.0 with the `ID` register (0x030 reads 0x5254_0101), 62 cells added by ECO on the 1.0 database, release bits set in metal |
+| 1.1c | `5ae1de4` | signoff-17 | the function of 1.1 on a 2304.48 x 1440.18 um die: reset ties and SRAM tie-offs shared by up to eight pins, `&nf` mapping, rows in front of every SRAM pin, clock delay chains of `sg13g2_buf_2`, antenna diodes at the SRAMs, the 1.1 ECO on its routed database |
+| 1.1-133 | `5ae1de4` | signoff-17 | the function of 1.1 with `clk` at 7.5 ns on a 2322.72 x 1451.52 um die: two-cycle reads of the line store (`eco/speed/speed.patch`), 1.1c's mapping with the late cones mapped for delay, SRAM capture flops at the pins, antenna diodes at the SRAMs, the 1.1 ECO on its routed database; its skew misses its limit by 4 ps |
 
 The layouts released before the AXI-alive hold (1.0 at `fa12ca8`, 1.1 at
 `88dfec2`, 1.1c at `3a529d2` and 1.1-133 at `03c60ea`) start frames after
-an AXI reset alone. The releases above replace them, and the compact's
-layout of `f3c9b19` (runs compact-4 and release-7) is replaced by the one
-with antenna diodes. The 1.0, 1.1 and 1.1-133 releases do not meet the
-antenna limit on the GDS. The 1.1 RTL and bench are a
+an AXI reset alone. The layouts of 1.0, 1.1 and 1.1-133 at `7ab99a6`
+(signoff-13) and of 1.1c at `f3c9b19` and `c5e35df` (compact-4, signoff-16)
+are replaced by those above, since the first three exceed the antenna
+limit on the GDS and the compact's diodes now lie on free sites. No
+release run (`--release`) has been made of the new layouts. The 1.1 RTL and bench are a
 patch (`eco/id_register/`) that `make id_copy` applies to a copy under
 `build/`, and the 1.1 ECO starts from the final 1.0 database only when its
 placement matches the committed digest. The compact's settings are
@@ -85,25 +83,25 @@ targets", "Compact targets", "Speed grade targets").
 | Target | Limit | 1.0 / 1.1 | 1.1c | 1.1-133 |
 |---|---|---|---|---|
 | Core clock, functional mode | 8.333 ns (1.1-133: 7.5 ns) | 8.333 ns | 8.333 ns | 7.5 ns |
-| Setup, slow corner, extracted, func and shift | 0 ns or better | +0.107, +4.029 ns | +0.398, +4.609 ns | +0.270, +3.344 ns |
-| Hold, every corner, extracted, both modes | 0 ns or better | +0.060 ns (fast), +0.161 ns (slow) | +0.043, +0.154 ns | +0.051, +0.137 ns |
-| Clock slew at register clock pins, typical | 150 ps | 50.4 ps | 50.7 ps | 49.0 ps |
-| `clk` insertion, slow corner, 5% late derate, every flop and SRAM clock pin | 2.7 ns | 2.257 ns (nominal 1.729 to 2.150, mean 1.957) | 2.315 ns (1.773 to 2.205, mean 1.926) | 2.261 ns (1.719 to 2.153, mean 1.925) |
-| `clk` skew with OCV, common path pessimism removed | 0.6 ns | 0.561 ns | 0.591 ns | 0.583 ns |
+| Setup, slow corner, extracted, func and shift | 0 ns or better | +0.191, +7.188 ns | +0.452, +7.205 ns | +0.237, +6.439 ns |
+| Hold, every corner, extracted, both modes | 0 ns or better | +0.069 ns (fast), +0.185 ns (slow) | +0.054, +0.177 ns | +0.053, +0.165 ns |
+| Clock slew at register clock pins, typical | 150 ps | 49.9 ps | 50.4 ps | 47.7 ps |
+| `clk` insertion, slow corner, 5% late derate, every flop and SRAM clock pin | 2.7 ns | 2.261 ns (nominal 1.733 to 2.153, mean 1.959) | 2.295 ns (1.759 to 2.186, mean 1.921) | 2.284 ns (1.722 to 2.176, mean 1.930) |
+| `clk` skew with OCV, common path pessimism removed | 0.6 ns | 0.562 ns | 0.571 ns | 0.604 ns, not met |
 | Tile period and latency (bench) | 128 and 300 cycles | 128, 272 (232 at `SAD_COLUMNS = 9`, `tb/sim_sad_columns.sh`) | 128, 272 | 128, 271 |
 | Logic cells at `SAD_COLUMNS = 6` | plan 31,000 (corrected to about 41,000) | 41,153 (1.1: 41,297) | 32,089 | 35,634 |
 | Die area (goal) | 1.1: 3,520,000 um2; 1.1c: 3,320,000; 1.1-133: 3,460,000 | 3,459,839 um2, 2352.96 x 1470.42 um | 3,318,866 um2, 2304.48 x 1440.18 um | 3,371,475 um2 |
-| Starting utilization, aspect | 53%, 1.6:1 | 53.1% (57.9% at the end, fill aside) | 52.9% (57.7%) | 52.9% (57.6%) |
-| Power, workload, typical corner (goal) | 1.1c: 66.135 mW; 1.1-133: 73.4 mW | 66.918 mW (16.0 mW clock, 8.1 mW SRAMs) | 65.539 mW | 72.208 mW |
-| Static IR drop, per rail | 3% | 0.048% | 0.038% | 0.054% |
-| ECO cells added, nets rerouted (goals) | at most 100, 130 | 44, 91 | 44, 91 | 44, 94 |
+| Starting utilization, aspect | 53%, 1.6:1 | 53.1% (58.1% at the end of 1.1, fill aside) | 52.9% (57.7%) | 52.9% (57.7%) |
+| Power, workload, typical corner (goal) | 1.1c: 66.135 mW; 1.1-133: 73.4 mW | 66.988 mW | 65.531 mW | 72.262 mW |
+| Static IR drop, per rail | 3% | 0.048% | 0.037% | 0.055% |
+| ECO cells added, nets rerouted (goals) | at most 100, 130 | 1.1: 44, 98 | 44, 89 | 44, 97 |
 | Frozen pins, pin order, outline, placement, clock tree | no change from the ECO's start | 0 changes each | 0 changes each | 0 changes each |
 | Flops behind a clock gate | gating throughout | 8,224 of 10,395 (79.1%) | 8,224 of 10,395 | 8,416 of 10,410 (80.8%) |
 | Scan shift through all 8 chains | every chain shifts | 8 of 8 (7 on `clk`, 1 on `aclk`) | 8 of 8 | 8 of 8 |
 | DRC, LVS | clean | 0 markers, LVS clean (SRAMs as black boxes, density not checked) | the same | the same |
-| Antenna ratio on the GDS, SRAM wiring and gates included (`make antenna_gds`) | 200, cumulative | 255.6, not met (four gates over) | 0 markers | 233.0, not met (three gates over) |
+| Antenna ratio on the GDS, SRAM wiring and gates included (`make antenna_gds`) | 200, cumulative | 0 markers on 1.0 and on 1.1 | 0 markers | 0 markers |
 | Coverage (lines, branches), mutants (all, control) | 90%, 90%, 85%, 70% | 100%, 99.6%, 93.3%, 95% | the same | 100%, 99.6%, 100%, 95% |
-| Project checks | pass | 6 of 7 for each release, `antenna_gds` listed | 7 of 7 | 6 of 7, `antenna_gds` listed |
+| Project checks | pass | 7 of 7 for each release | 7 of 7 | 6 of 7, `clock_insertion` listed |
 | Sign-off command | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` |
 
 ## What is closed and what is open
@@ -145,10 +143,10 @@ Closed:
   that drive far capture flops, then fill and the GDS stream.
 - The 1.1 ECO on each routed database, after its placement digest check,
   which was seen to fail on a database with one fill cell moved (run
-  eco-1). The digests of 1.0 and the speed grade (`make id_digest`,
-  `speed_digest`) are of the layouts of signoff-13, which signoff-15
-  rebuilt from a clean checkout and signoff-16 again, and the compact's
-  (`compact_digest`) is of its layout with antenna diodes (signoff-16).
+  eco-1). The digests of the compact and the speed grade (`make
+  compact_digest`, `speed_digest`) are of their layouts with SRAM diodes
+  (commit `a92d3bd`), which signoff-17 rebuilt from an empty build folder,
+  and 1.0's (`make id_digest`) is of the layout that signoff-17 built.
 - The hand-off views (`make handoff`, `make id_handoff`), each set held to
   itself by `scripts/check_views.py`, which was seen to fail on damaged
   views (`tests/faults/damaged_views.sh`).
@@ -163,12 +161,14 @@ Closed:
   own wiring and gates, and fails on any ratio above 200. It failed on the
   released 1.0 layout with 36 markers at four gates under SRAM address
   pins (255.6 at most, run antenna-1).
-- **SRAM antenna diodes in the compact.** `flow/macro_diodes.tcl` puts a
-  diode beside every SRAM input that logic drives and beside every gate
-  that an SRAM output drives, and the ECO stage puts one beside every gate
+- **SRAM antenna diodes.** In every configuration `flow/macro_diodes.tcl`
+  puts a diode on the free sites nearest to every SRAM input that logic
+  drives and to every gate that an SRAM output drives. The ECO stage moves
+  the diodes of SRAM outputs near their capacitance limit onto their nets'
+  routes (`flow/sram_output_diodes.tcl`) and puts a diode beside every gate
   pin that `check_antennas` reads above 90% of a limit (specification,
-  "SRAM antenna diodes"). The compact's GDS has no marker, and it passes
-  the sign-off command (run signoff-16).
+  "SRAM antenna diodes"). The strict GDS antenna check finds no marker on any of the four final GDS,
+  and all four pass the sign-off command (run signoff-17).
 - The speed grade's two-cycle line reads, with their multicycle in
   `constraints/line_reads.sdc` and the wrapper's assertion, which
   `tests/faults/consecutive_line_reads.sh` shows stopping the bench on a
@@ -182,46 +182,43 @@ Closed:
   latest sink, which took the skew from 0.603 to 0.578 ns (run compact-4).
 - The 1.1 ECO places antenna diodes in fill by hand, since
   `repair_antennas` cannot legalize among the fill (run signoff-14).
-- CI (`make ci`) passed on a clean clone of commit `149f6bd` in 605 s
-  with `THREADS=4` and an empty `HOME`, while sign-off runs shared the
-  machine.
+- CI (`make ci`) passed on a clean clone of commit `24dd870` in 1,065 s
+  with `THREADS=4` and an empty `HOME`, while sign-off runs and the project
+  checks shared the machine. The later commits change only comments,
+  documents and records.
 
 Open, or left unchecked, each with its reason:
 
-- **1.0, 1.1 and 1.1-133 exceed the antenna limit on the GDS** and are
-  listed in `signoff/pending`. 1.0 and 1.1 have four gates inside `u_luma`
-  and `u_line2`, under their address pins, at 202.7 to 255.6 against 200,
-  and the speed
-  grade has gates inside `u_vec` (233.0) and `u_ref0` (202.3) and one flop
-  input (200.8) over it. With the compact's diodes both layouts had no
-  marker (run antenna-1), but the sign-off command then failed. In 1.0 the
-  pins that face the channels without rows had their diodes legalized up
-  to 317 um away, which took eight SRAM outputs over their 64 fF limit
-  (82.6 fF) and one SRAM input over its slew limit, and one setup path
-  fell to -0.083 ns. In the speed grade `u_line1` `A_REN`, driven by a
-  `sg13g2_nor3_1`, reached 0.651 ns of slew against 0.595 ns with two
-  diodes beside it. The diodes are therefore off in both (`macro_diodes`).
-  The next attempt needs diodes that stay on their nets' routes and are
-  never doubled, a stronger driver where a diode is added, and for 1.0 a
-  setup margin in the ECO or rows in front of the pins that face the two
-  channels.
-- Run signoff-16 was not one clean `make signoff`. The compact's databases
-  were built at commit `af89495`, whose commands for it equal those of
-  `c5e35df`, and the released layouts at `c5e35df`, with the stamps of
-  every 1.0 stage (built at `0df5cf3`) and of the speed grade's stages up
-  to the clock tree brought up to date by hand, since their changed inputs
-  differ only in branches that these configurations do not take. The placement digests of all three flows passed. A clean
-  `make signoff` of the final commit was not run.
+- **The speed grade's `clk` skew under OCV is 0.604 ns against 0.6 ns**,
+  between `u_ref.g_entry[0].entry_word[21]_reg` and
+  `u_wb.wb_data[15]_reg`, and stands in `signoff/pending`. Its layout
+  without the SRAM diodes had 0.583 ns (signoff-13). The tree is built
+  before the diodes are placed, so the change comes from the routes and
+  repairs after it. No repair has been tried.
+- `u_ref0` `A_DOUT[1]` of 1.0 and 1.1 reads 63.42 fF at the slow corner
+  against the SRAM's 64 fF. The ECO stage reads SRAM output loads after
+  its output buffers are placed, when STA gives 4.4 fF less than the
+  extraction on the nets measured, so this output (57.9 fF extracted) was
+  not above its threshold and its diode, 67 um from its gate and
+  beyond it, was not moved (specification, "SRAM antenna diodes").
+- In 1.0 the pins that face the channels without rows have their diodes
+  where the channel meets the rows, up to 348 um from the pin. The GDS
+  check is the only measure of whether such a diode protects its gate.
+- Run signoff-17 was not one `make signoff`. Its steps were started one
+  by one in the order that `make signoff` uses, because the 1.0 placement
+  digest had to be written and committed between 1.0's flow and its 1.1
+  ECO, and the stages up to detailed routing ran at `a92d3bd`, whose
+  inputs to them equal those of `5ae1de4`. Its total time is therefore not
+  that of `make signoff`.
 - The 1.1 ECO places its own antenna diodes only where `check_antennas`
-  reports a violation, so its new nets are not held to the compact's 90%
-  margin. Its GDS passed the antenna check on the compact.
+  reports a violation, so its new nets are not held to the flow's 90%
+  margin. Its GDS passed the antenna check on every configuration.
 - `make signoff` now adds the GDS antenna check, 16 to 21 minutes for each
   of the four GDS, run side by side after the sign-off runs. Its total time
   with this check was not measured in one run.
 
-- The compact's skew under OCV is 0.591 ns against 0.6 ns, the speed
-  grade's 0.583 ns and 1.0's 0.561 ns. All pass, with 9, 17 and 39 ps to
-  spare. The compact's diodes took 13 ps of its margin.
+- The compact's skew under OCV is 0.571 ns and 1.0's 0.562 ns against
+  0.6 ns, with 29 and 38 ps to spare.
 - `make signoff` has little memory to spare on this machine: in signoff-15
   the used memory peaked at 45.8 GB of 48 GB with three sign-off runs side
   by side, so a machine with less memory needs a smaller `SIGNOFF_JOBS`,
@@ -334,6 +331,7 @@ A clean `make signoff` of all four configurations took 165 minutes here
 | signoff-15, commit `ac4e292` | all four from a clean checkout, the speed grade's sign-off run after 1.0's | this one | 165 min | 2,591 s, 2,757 s, 2,243 s and 2,696 s |
 | speed-4, commit `cb25320` | the speed grade alone, `make speed_build` then its sign-off run and checks, outside `make signoff` | this one | 45 min build, 45 min sign-off | 2,422 s |
 | signoff-16, commits `af89495` and `c5e35df` | the compact's sign-off run with the flows built before it, then 1.0, 1.1 and 1.1-133 on their released layouts, in parts (see its record) | this one | about 3 h in parts | 2,806 s (1.1c), 3,404 s, 3,458 s and 3,043 s |
+| signoff-17, commits `a92d3bd` to `5ae1de4` | all four from synthesis in empty build folders, the steps started one by one in the order of `make signoff`, with up to four sign-off runs, the project checks and a CI run side by side | a replaced machine of the same kind | about 5 h (15:21 to 20:20); the sign-off runs 92 to 97 min each | 5,459 s, 5,455 s, 4,636 s and 4,904 s |
 
 Each release also builds and signs off alone (`make release_1.0` and the
 others). Alone on this machine 1.0 took 98 minutes (signoff-6), and the
